@@ -19,6 +19,8 @@
     "rtl/sel_scale.sv",
     "rtl/sel_lane.sv",
     "rtl/sel_index_fifo.sv",
+    "rtl/sel_round.sv",
+    "rtl/sel_queue.sv",
     "rtl/sel_unit.sv",
     "rtl/ring_segment.sv",
     "rtl/ring_cfg_cdc.sv",
