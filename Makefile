@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME = build/flow
+RESULTS = $(WORK_HOME)/results/asap7/sus_node/base
+SIGNOFF_CONFIG = signoff/sus_node.toml
+
+# DFFHQx4 has no scan twin. The platform sets this list itself, so it is given on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: cases test-model bench synth floorplan place early check-floorplan test signoff clean-flow
+
+# MODEL AND BENCH
+cases:
+	python3 -m model.gen_cases --out tests/cases
+
+test-model:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# FLOW
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# CI AND SIGN-OFF
+test: test-model bench place early check-floorplan
+
+signoff:
+	$(ORFS) finish
+	signoff run $(SIGNOFF_CONFIG)

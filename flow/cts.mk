@@ -1,0 +1,12 @@
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# Port delays follow the tree, so timing repair runs in POST_CTS_TCL once the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SUS_FLOW_SDC = $(FLOW_DIR)/sus_node.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,24 @@
+# CLOCK WIRES
+# The tree is routed on M5 and M6, so it is estimated with M5's resistance instead of the platform's average.
+set_wire_rc -clock -layer M5
+
+# COARSE GATES NEAR THE ROOT
+# The five unit gates have registered enables with a full cycle, so they are moved next to the clk pin
+# and each drives its own subtree. The detailed placer then legalizes them in a row above the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clk_pin [[$block findBTerm clk] getBBox]
+set root_x [expr { ([$clk_pin xMin] + [$clk_pin xMax]) / 2 }]
+set root_y [expr { [[$block getCoreArea] yMin] + 2 * $dbu }]
+set offset -2
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [string match u_cg_* [$inst getName]] } {
+    $inst setLocation [expr { $root_x + $offset * 2 * $dbu }] $root_y
+    $inst setPlacementStatus PLACED
+    incr offset
+  }
+}
+if { $offset != 3 } {
+  utl::error FLW 920 "Expected five coarse clock gates, found [expr { $offset + 2 }]"
+}
+detailed_placement
