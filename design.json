@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=resets_alone",
       "+test=reset_sweep",
-      "+test=ring_reset_sweep"
+      "+test=ring_reset_sweep",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

@@ -270,6 +270,195 @@ def case_resets_alone(rng):
                       for t in thresholds]
 
 
+# FAULT MODELS
+# The selection below repeats the model's loop with one cut or product replaced. It only serves to pick
+# groups whose result list tells a fault from the model, so the model itself stays free of hooks.
+
+def spec_error(acc):
+    return sm.sat16(sm.rnd(acc, 14))
+
+
+def spec_coefficient(product):
+    return sm.sat16(sm.rnd(product, 8))
+
+
+def spec_magnitude(coef_i, coef_q):
+    return coef_i * coef_i + coef_q * coef_q
+
+
+def spec_term(magnitude):
+    return sm.rnd(magnitude, 14)
+
+
+# Only a value from 24,576 to 32,767 has Booth digit 7 at +2 with bit 13 set, so only its square loses 2^28.
+def square_without_bit28(value):
+    square = value * value
+    return square - (1 << 28) if 24576 <= value <= sm.LIMIT else square
+
+
+FAULTS = {
+    "error_high": dict(error=lambda acc: sm.sat16(sm.rnd(acc, 14) + 1)),
+    "coefficient_high": dict(coefficient=lambda product: sm.sat16(sm.rnd(product, 8) + 1)),
+    "coefficient_bit1": dict(coefficient=lambda product: sm.sat16(sm.rnd(product & ~2, 8))),
+    "coefficient_tie_up": dict(coefficient=lambda product: sm.sat16((product >> 8) + ((product >> 7) & 1))),
+    "term_high": dict(term=lambda magnitude: sm.rnd(magnitude, 14) + 1),
+    "root_high": dict(root=lambda norm: min(sm.LIMIT, sm.rsqrt(norm) + 1)),
+    "root_low": dict(root=lambda norm: sm.rsqrt(norm) - 1),
+    "square_bit28": dict(magnitude=lambda coef_i, coef_q: square_without_bit28(coef_i) + square_without_bit28(coef_q)),
+}
+
+
+def select_with(matrix, cap, threshold, error=spec_error, coefficient=spec_coefficient,
+                magnitude=spec_magnitude, term=spec_term, root=sm.rsqrt):
+    cap = sm.clamp_cap(cap)
+    norm = [matrix[k][k][0] for k in range(sm.USERS)]
+    diagonal = list(norm)
+    active = [True] * sm.USERS
+    users = []
+    coefficients = {}
+    for t in range(cap):
+        remaining = [k for k in range(sm.USERS) if active[k]]
+        if not remaining:
+            break
+        pivot = max(remaining, key=lambda k: (norm[k], -k))
+        if norm[pivot] == 0:
+            break
+        users.append(pivot)
+        active[pivot] = False
+        if t == cap - 1:
+            break
+
+        scale = root(norm[pivot])
+        remaining.remove(pivot)
+        for k in remaining:
+            acc_i = matrix[k][pivot][0] << 14
+            acc_q = matrix[k][pivot][1] << 14
+            for s in range(t):
+                a, b = coefficients[k, s]
+                c, d = coefficients[pivot, s]
+                acc_i -= a * c + b * d
+                acc_q -= b * c - a * d
+            coef_i = coefficient(error(acc_i) * scale)
+            coef_q = coefficient(error(acc_q) * scale)
+            coefficients[k, t] = (coef_i, coef_q)
+            square = magnitude(coef_i, coef_q)
+            norm[k] = max(0, norm[k] - term(square))
+            if 4 * square > threshold * diagonal[k]:
+                active[k] = False
+    return users
+
+
+def fault_users(matrix, cap, threshold, fault):
+    return select_with(matrix, cap, threshold, **FAULTS[fault])
+
+
+# Thresholds at which a candidate of round 0 just stays or just drops under the model or under the fault alone.
+def edge_thresholds(matrix, fault):
+    hooks = dict(error=spec_error, coefficient=spec_coefficient, magnitude=spec_magnitude, root=sm.rsqrt)
+    norms = [matrix[k][k][0] for k in range(sm.USERS)]
+    pivot = max(range(sm.USERS), key=lambda k: (norms[k], -k))
+    if norms[pivot] == 0:
+        return []
+    edges = []
+    for model in (hooks, dict(hooks, **FAULTS[fault])):
+        found = set()
+        scale = model["root"](norms[pivot])
+        for k in range(sm.USERS):
+            if k == pivot or norms[k] == 0:
+                continue
+            gram_i, gram_q = matrix[k][pivot]
+            coef_i = model["coefficient"](model["error"](gram_i << 14) * scale)
+            coef_q = model["coefficient"](model["error"](gram_q << 14) * scale)
+            square = model["magnitude"](coef_i, coef_q)
+            edge = (4 * square - 1) // norms[k] + 1 if square else 0
+            found.update(t for t in (edge - 1, edge) if 0 <= t <= 0xFFFF)
+        edges.append(found)
+    # A fault of the norm term moves no edge, so it is looked for at every edge.
+    if "term" in FAULTS[fault]:
+        return sorted(edges[0])
+    return sorted(edges[0] ^ edges[1])
+
+
+def tail_matrix(channel, shift):
+    return sm.stored_matrix(sm.gram_store(sm.tail_round(sm.gram_partial(channel), shift)))
+
+
+# Users along a few shared directions with their own noise, so correlations are strong and spread.
+def parallel_channel(rng, directions, noise):
+    bases = [random_user(rng, amplitude=100) for _ in range(directions)]
+    channel = []
+    for _ in range(sm.USERS):
+        base = rng.choice(bases)
+        gain = rng.uniform(0.2, 1.0)
+        turn = rng.randrange(4)
+        user = []
+        for value, (ni, nq) in zip(base, random_user(rng, amplitude=noise)):
+            i, q = rotate(value, turn)
+            user.append((max(-128, min(127, round(gain * i) + ni)), max(-128, min(127, round(gain * q) + nq))))
+        channel.append(user)
+    return channel
+
+
+def boundary_group(rng, fault, attempts=400):
+    for _ in range(attempts):
+        channel = parallel_channel(rng, rng.randrange(2, 5), rng.choice((8, 24, 48)))
+        matrix = tail_matrix(channel, NORMAL_SHIFT)
+        for threshold in edge_thresholds(matrix, fault):
+            # A smaller cap gives a prefix of the same list, so the shortest cap that differs is found from cap 4.
+            model = sm.select(matrix, 4, threshold).users
+            faulty = fault_users(matrix, 4, threshold, fault)
+            if model != faulty:
+                differs = next(n for n in range(4) if model[n:n + 1] != faulty[n:n + 1])
+                return channel, config(TAIL, cap=max(2, differs + 1), threshold=threshold)
+    raise CaseError(f"no boundary group found for fault {fault}")
+
+
+# Three users with saturated Gram entries give a stored matrix that is not positive definite. In round 1
+# the residual of user 2 against user 1 saturates e, and L(2,1) = 25,087 makes |L|^2 larger than any
+# threshold allows, so user 2 drops and the list ends after two users. A square that loses 2^28 keeps
+# user 2 with a norm above zero, and it would be selected third.
+def saturated_channel(rng):
+    patterns = walsh_rows(rng)
+    first, second = patterns[0], patterns[1]
+    channel = constant_channel((0, 0))
+    for user, (along, across) in enumerate(((0, 100), (90, 31), (90, -35))):
+        channel[user] = [(along * u + across * z, along * u + across * z) for u, z in zip(second, first)]
+    return channel
+
+
+def strong_channel(rng):
+    while True:
+        channel = parallel_channel(rng, 6, 48)
+        if sm.run_group(channel, config(TAIL)).selection.rounds == sm.MAX_CAP:
+            return channel
+
+
+BOUNDARY_FAULTS = ("coefficient_bit1", "square_bit28", "coefficient_tie_up", "coefficient_high", "error_high",
+                   "term_high", "root_high", "root_low")
+
+
+def case_boundary(rng):
+    groups = []
+    for fault in BOUNDARY_FAULTS:
+        if fault == "square_bit28":
+            groups.append((saturated_channel(rng), config(TAIL, cap=3, threshold=0xC000)))
+        else:
+            groups.append(boundary_group(rng, fault))
+
+    # Two full selections back to back, the first with strongly correlated users.
+    groups.append((strong_channel(rng), config(TAIL)))
+    groups.append((random_channel(rng), config(TAIL, threshold=0x4000)))
+
+    for (channel, cfg), fault in zip(groups, BOUNDARY_FAULTS):
+        matrix = tail_matrix(channel, cfg.shift)
+        require(sm.select(matrix, cfg.cap, cfg.threshold).users != fault_users(matrix, cfg.cap, cfg.threshold, fault),
+                f"boundary group for fault {fault} does not tell it from the model")
+    for channel, cfg in groups[len(BOUNDARY_FAULTS):]:
+        selection = sm.run_group(channel, cfg).selection
+        require(selection.rounds == sm.MAX_CAP and selection.drops == 0, "boundary full selection drops or stops early")
+    return TAIL, groups
+
+
 CASES = {
     "workload": (case_workload, 101),
     "head": (case_head, 102),
@@ -280,6 +469,7 @@ CASES = {
     "ring": (case_ring, 107),
     "resets_tail": (case_resets_tail, 108),
     "resets_alone": (case_resets_alone, 109),
+    "boundary": (case_boundary, 110),
 }
 
 

@@ -170,6 +170,12 @@ module sus_node_tb;
   int chan_gap_pct = 5;
   int up_gap_pct = 5;
   int res_ready_pct = 80;
+  int res_hold_per_mille = 0;      // long res_ready holds
+  int res_hold_min = 0;
+  int res_hold_max = 0;
+  int res_hold_slot = -1;          // slot whose first result starts a hold of res_hold_first cycles
+  int res_hold_first = 0;
+  bit selection_figures = 1'b1;
   int credit_mode = 0;             // 0 prompt, 1 random delays, 2 random delays and holds
   int credit_delay_max = 4;
   int hold_per_mille = 2;
@@ -246,6 +252,7 @@ module sus_node_tb;
   int res_beat = 0;
   bit res_hold_check = 1'b0;
   logic [6:0] res_held = '0;
+  int res_hold = 0;
   int users_received = 0;
   int slots_done = 0;
 
@@ -478,6 +485,7 @@ module sus_node_tb;
     res_slot = 0;
     res_beat = 0;
     res_hold_check = 1'b0;
+    res_hold = 0;
     users_received = 0;
     slots_done = 0;
     fresh = 1'b1;
@@ -744,7 +752,16 @@ module sus_node_tb;
       take_result(beat);
     res_hold_check = res_valid && !res_ready;
     res_held = beat;
-    drv_res_ready = fresh ? 1'b1 : ($urandom_range(99) < res_ready_pct);
+    if (res_hold_slot >= 0 && res_hold_slot < slot_count && slot_first_result[res_hold_slot]) begin
+      res_hold = res_hold_first;
+      res_hold_slot = -1;
+    end else if (res_hold == 0 && res_hold_per_mille > 0 && $urandom_range(999) < res_hold_per_mille)
+      res_hold = $urandom_range(res_hold_max, res_hold_min);
+    if (res_hold > 0) begin
+      res_hold--;
+      drv_res_ready = 1'b0;
+    end else
+      drv_res_ready = fresh ? 1'b1 : ($urandom_range(99) < res_ready_pct);
   endfunction
 
   // Reset windows: outputs must be low once the internal reset has acted and until the configuration has arrived.
@@ -1378,6 +1395,31 @@ module sus_node_tb;
     run_tail_case("alone");
   endtask
 
+  // Groups on the drop boundary under long result holds. The hold at the first full list keeps all 16 of its
+  // beats in the index FIFO while the next full selection runs, so that one waits for space.
+  task automatic run_boundary();
+    bit stopped;
+    load_case("boundary");
+    chan_gap_pct = 3;
+    up_gap_pct = 3;
+    res_ready_pct = 85;
+    res_hold_per_mille = 2;
+    res_hold_min = 200;
+    res_hold_max = 2500;
+    res_hold_first = 6000;
+    selection_figures = 1'b0;
+    schedule_clear();
+    schedule_groups(0, case_groups);
+    for (int s = case_groups - 2; s >= 0; s--)
+      if (res_count[slot_group[s]] == 16 && res_count[slot_group[s + 1]] == 16)
+        res_hold_slot = s;
+    if (res_hold_slot < 0)
+      fail("case boundary has no two full lists in a row");
+    bring_up(slot_cfg[0], 1'b0);
+    run_tail(slot_count - 1, NEVER, stopped);
+    final_checks("boundary end");
+  endtask
+
   // resets alone and together in mid-traffic
   task automatic run_resets(input string name);
     bit stopped;
@@ -1583,6 +1625,7 @@ module sus_node_tb;
       "head": run_head();
       "middle": run_middle();
       "alone": run_alone();
+      "boundary": run_boundary();
       "extreme": run_tail_case("extreme");
       "parity": run_tail_case("parity");
       "ring": run_ring();
@@ -1592,7 +1635,8 @@ module sus_node_tb;
       "ring_reset_sweep": run_ring_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
-    if (is_tail && select_worst >= 0) begin
+    // Selection and turnaround counts of a run with result holds include the waits for the index FIFO.
+    if (is_tail && select_worst >= 0 && selection_figures) begin
       $display("FIGURE select_cycles %0d", select_worst);
       $display("FIGURE turnaround_cycles %0d", turnaround_worst);
     end

@@ -1,3 +1,4 @@
+import functools
 import math
 import random
 import sys
@@ -287,6 +288,58 @@ def test_coefficients_follow_cholesky():
             value = gram[k][pivot] - sum(factor[k, s] * factor[pivot, s].conjugate() for s in range(t))
             factor[k, t] = value / math.sqrt(norm)
             assert abs(complex(*selection.coefficients[k, t]) / 128 - factor[k, t]) < 0.1
+
+
+# BOUNDARY GROUPS
+
+@functools.cache
+def boundary_groups():
+    return gen_cases.build("boundary")[1]
+
+
+def test_fault_free_selection_matches_model():
+    for seed, threshold in ((9, 0x0800), (10, 0x4000), (11, 0xFFFF)):
+        matrix = matrix_of(random_channel(seed), 6)
+        for cap in (1, 4, 16):
+            assert gen_cases.select_with(matrix, cap, threshold) == sm.select(matrix, cap, threshold).users
+
+
+def test_boundary_groups_tell_faults():
+    groups = boundary_groups()
+    assert len(groups) <= 10
+    for (channel, cfg), fault in zip(groups, gen_cases.BOUNDARY_FAULTS):
+        matrix = matrix_of(channel, cfg.shift)
+        model = sm.select(matrix, cfg.cap, cfg.threshold).users
+        assert 2 <= cfg.cap <= 4, fault
+        assert model != gen_cases.fault_users(matrix, cfg.cap, cfg.threshold, fault), fault
+        # the other faults need not show in this group, but the fault-free path must agree with the model
+        assert gen_cases.select_with(matrix, cfg.cap, cfg.threshold) == model
+
+
+def test_boundary_full_selections():
+    groups = boundary_groups()[len(gen_cases.BOUNDARY_FAULTS):]
+    assert len(groups) == 2
+    for channel, cfg in groups:
+        selection = sm.run_group(channel, cfg).selection
+        assert selection.rounds == 16 and selection.drops == 0
+    assert any(value != (0, 0) for value in sm.run_group(*groups[0]).selection.coefficients.values())
+
+
+def test_saturated_group_is_not_positive_definite():
+    (channel, cfg), = [group for group, fault in zip(boundary_groups(), gen_cases.BOUNDARY_FAULTS)
+                       if fault == "square_bit28"]
+    matrix = matrix_of(channel, cfg.shift)
+    assert [matrix[k][k][0] for k in range(3)] == [32767] * 3
+    real = [[matrix[i][j][0] for j in range(3)] for i in range(3)]
+    assert all(matrix[i][j][1] == 0 for i in range(3) for j in range(3))
+    determinant = (real[0][0] * (real[1][1] * real[2][2] - real[1][2] * real[2][1])
+                   - real[0][1] * (real[1][0] * real[2][2] - real[1][2] * real[2][0])
+                   + real[0][2] * (real[1][0] * real[2][1] - real[1][1] * real[2][0]))
+    assert determinant < 0
+    selection = sm.select(matrix, cfg.cap, cfg.threshold)
+    assert selection.users == [0, 1]
+    assert selection.coefficients[2, 1][0] == 25087
+    assert gen_cases.fault_users(matrix, cfg.cap, cfg.threshold, "square_bit28") == [0, 1, 2]
 
 
 # CASE FILES
