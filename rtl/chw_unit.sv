@@ -25,12 +25,13 @@ module chw_unit (
   input  logic         slot_free
 );
 
-  // BEAT REGISTER
-  logic         beat_valid;
-  logic [127:0] beat_data;
-  logic [7:0]   beat_address;      // {slot, user}
-  logic         beat_half;         // antennas 8..15, banks 2 and 3
-  logic         beat_last;
+  // HEAD REGISTER
+  // The head holds the oldest beat and drives the channel store inputs straight from its flops.
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [7:0]   head_address;      // {slot, user}
+  logic         head_half;         // antennas 8..15, banks 2 and 3
+  logic         head_last;
 
   // SKID REGISTER
   logic         skid_valid;
@@ -46,64 +47,67 @@ module chw_unit (
   logic [3:0]   pending_slots;     // written and not yet taken
 
   logic         accept;
-  logic         head_half;
-  logic         head_last;
-  logic [7:0]   head_address;
-  logic [127:0] head_data;
+  logic [7:0]   input_address;
   logic [3:0]   write_banks;
   logic         write_conflict;
   logic         write_go;
-  logic         skid_load;
+  logic         head_free;
+  logic         head_from_skid;
+  logic         head_input_load;
+  logic         skid_input_load;
+  logic         head_valid_next;
   logic         skid_valid_next;
-  logic         beat_valid_next;
   logic [3:0]   filled_next;
   logic [3:0]   pending_next;
 
   assign accept = ch_valid && ch_ready;
-
-  // WRITE HEAD
-  // The skid register holds the older beat, so it is written first and beats land in order.
-  assign head_half = skid_valid ? skid_half : beat_half;
-  assign head_last = skid_valid ? skid_last : beat_last;
-  assign head_address = skid_valid ? skid_address : beat_address;
-  assign head_data = skid_valid ? skid_data : beat_data;
+  assign input_address = {write_slot, beat_count[5:1]};
 
   assign write_banks = head_half ? 4'b1100 : 4'b0011;
   assign write_conflict = |(write_banks & cs_rd_en);
-  assign write_go = (skid_valid || beat_valid) && !write_conflict;
+  assign write_go = head_valid && !write_conflict;
 
   // QUEUE STATE
-  // The beat register loads on every cycle with ch_ready high, so ch_valid only reaches a few flops.
-  // ch_ready is low whenever both registers may hold a beat, so a beat that is not written moves to the skid register.
-  assign skid_load = ch_ready && beat_valid && !skid_valid && !write_go;
-  assign skid_valid_next = skid_valid ? !write_go : skid_load;
-  assign beat_valid_next = ch_ready ? ch_valid : (beat_valid && !(write_go && !skid_valid));
+  // The skid register holds the younger beat, so beats land in order. Data registers load on ch_ready
+  // alone, so ch_valid only reaches the valid flags. ch_ready is low whenever the skid register may be full.
+  assign head_free = !head_valid || write_go;
+  assign head_from_skid = head_free && skid_valid;
+  assign head_input_load = ch_ready && head_free && !skid_valid;
+  assign skid_input_load = ch_ready && !(head_free && !skid_valid);
+  assign head_valid_next = head_from_skid || (head_input_load && ch_valid) || (head_valid && !write_go);
+  assign skid_valid_next = (skid_input_load && ch_valid) || (skid_valid && !head_from_skid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
+      head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      beat_valid <= beat_valid_next;
+      head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ch_ready) begin
-      beat_data <= ch_data;
+    if (head_from_skid) begin
+      head_data <= skid_data;
+    end else if (head_input_load) begin
+      head_data <= ch_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_address <= 8'd0;
-      beat_half <= 1'b0;
-      beat_last <= 1'b0;
-    end else if (ch_ready) begin
-      beat_address <= {write_slot, beat_count[5:1]};
-      beat_half <= beat_count[0];
-      beat_last <= ch_last;
+      head_address <= 8'd0;
+      head_half <= 1'b0;
+      head_last <= 1'b0;
+    end else if (head_from_skid) begin
+      head_address <= skid_address;
+      head_half <= skid_half;
+      head_last <= skid_last;
+    end else if (head_input_load) begin
+      head_address <= input_address;
+      head_half <= beat_count[0];
+      head_last <= ch_last;
     end
   end
 
@@ -117,10 +121,11 @@ module chw_unit (
     end
   end
 
-  // The skid register only loads two or more cycles after ch_valid first rose, so it can sit on the gated clock.
+  // The skid register only loads while the head holds an earlier beat, so chw_busy has been high
+  // for a cycle and the gated clock runs.
   always_ff @(posedge gclk) begin
-    if (skid_load) begin
-      skid_data <= beat_data;
+    if (skid_input_load) begin
+      skid_data <= ch_data;
     end
   end
 
@@ -129,10 +134,10 @@ module chw_unit (
       skid_address <= 8'd0;
       skid_half <= 1'b0;
       skid_last <= 1'b0;
-    end else if (skid_load) begin
-      skid_address <= beat_address;
-      skid_half <= beat_half;
-      skid_last <= beat_last;
+    end else if (skid_input_load) begin
+      skid_address <= input_address;
+      skid_half <= beat_count[0];
+      skid_last <= ch_last;
     end
   end
 
@@ -150,7 +155,7 @@ module chw_unit (
       filled_slots <= filled_next;
       pending_slots <= pending_next;
       slot_ready <= pending_next != 4'd0;
-      ch_ready <= cfg_loaded && !filled_next[3] && !(skid_valid_next && beat_valid_next);
+      ch_ready <= cfg_loaded && !filled_next[3] && !skid_valid_next;
     end
   end
 
@@ -163,6 +168,6 @@ module chw_unit (
     assign cs_wd[64*bank +: 64] = head_data[64*(bank % 2) +: 64];
   end
 
-  assign chw_busy = ch_valid || beat_valid || skid_valid;
+  assign chw_busy = ch_valid || head_valid || skid_valid;
 
 endmodule
