@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: cases test-model bench synth floorplan place early check-floorplan test signoff clean-flow
+.PHONY: cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
 
 # MODEL AND BENCH
 cases:
@@ -23,7 +23,10 @@ test-model:
 	python3 -m pytest -q tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(NUM_CORES) --out build/signoff/mutants
 
 # FLOW
 synth:
@@ -35,6 +38,15 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
 
@@ -45,8 +57,7 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # CI AND SIGN-OFF
-test: test-model bench place early check-floorplan
+test: test-model bench mutants place early check-floorplan
 
-signoff:
-	$(ORFS) finish
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG)

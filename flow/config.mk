@@ -31,4 +31,6 @@ export MAX_ROUTING_LAYER = M7
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/finish.mk

@@ -8,5 +8,5 @@ export CTS_CLUSTER_DIAMETER = 40
 # Port delays follow the tree, so timing repair runs in POST_CTS_TCL once the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SUS_FLOW_SDC = $(FLOW_DIR)/sus_node.sdc
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -130,17 +130,21 @@ foreach domain [dict keys $domains] {
 # ORDER BY PLACEMENT
 # Chains 0 to 14 take the clk flops in strips of equal count from west to east, and chain 15 takes
 # the ring_clk flops. A chain runs north along the west half of its strip and back south along the
-# east half, so both ends lie near the scan pins on the south edge. SDFH has only QN, so the data
-# inverts at every flop of a chain.
+# east half, so both ends lie near the scan pins on the south edge. Within each half the flops are
+# grouped by the clock net at their CLK pin, so that consecutive flops mostly share a gated branch of
+# the tree and shift paths need few hold buffers. SDFH has only QN, so the data inverts at every flop
+# of a chain.
 proc stitch_order { flops strips first_stages } {
-  set by_x [lsort -integer -index 0 [lmap flop $flops { list [lindex [$flop getLocation] 0] [lindex [$flop getLocation] 1] $flop }]]
+  set by_x [lsort -integer -index 0 [lmap flop $flops {
+    list [lindex [$flop getLocation] 0] [lindex [$flop getLocation] 1] $flop [[[$flop findITerm CLK] getNet] getName]
+  }]]
   set total [llength $by_x]
   set order {}
   for { set strip 0 } { $strip < $strips } { incr strip } {
     set members [lrange $by_x [expr { $strip * $total / $strips }] [expr { ($strip + 1) * $total / $strips - 1 }]]
     set half [expr { [llength $members] / 2 }]
-    set north [lsort -integer -index 1 [lrange $members 0 [expr { $half - 1 }]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    set north [lsort -index 3 [lsort -integer -index 1 [lrange $members 0 [expr { $half - 1 }]]]]
+    set south [lsort -index 3 [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
     foreach entry [concat $north $south] {
       set flop [lindex $entry 2]
       lappend order $flop
