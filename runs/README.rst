@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C)
+in functional mode, with scan flops, clock gates, 5% derates and 30 ps setup uncertainty. Before
+the clock tree the clocks are ideal. Area is standard-cell area from the flow's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial placement, before repair
+     - 5b0188d
+     - detailed placement
+     - -118.4
+     - -10.29
+     - not timed
+     - 1.05% of tiles (placer estimate)
+     - not run
+     - 8,550
+     - trial_place.rst
+   * - trial placement
+     - 5b0188d
+     - detailed placement
+     - +2.8
+     - 0.00
+     - not timed
+     - 1.05% of tiles (placer estimate)
+     - not run
+     - 8,560
+     - trial_place.rst
+   * - clock-tree trial
+     - 5b0188d, flow of 2f93f87 without the scan grouping
+     - clock tree and repair
+     - -165.6
+     - -6.73
+     - +23.5
+     - not run
+     - not run
+     - 15,082 (all, with SRAMs)
+     - cts_trial.rst
