@@ -3,7 +3,7 @@ Runs
 
 Each row is one flow run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C)
 in functional mode, with scan flops, clock gates, 5% derates and 30 ps setup uncertainty. Before
-the clock tree the clocks are ideal. Area is standard-cell area from the flow's report.
+the clock tree the clocks are ideal. Area is the flow's design area: cells, taps and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ the clock tree the clocks are ideal. Area is standard-cell area from the flow's 
      - hold WNS (ps)
      - overflow
      - DRC
-     - cell area (um2)
+     - design area (um2)
      - record
    * - trial placement, before repair
      - 5b0188d
@@ -26,7 +26,7 @@ the clock tree the clocks are ideal. Area is standard-cell area from the flow's 
      - not timed
      - 1.05% of tiles (placer estimate)
      - not run
-     - 8,550
+     - not recorded
      - trial_place.rst
    * - trial placement
      - 5b0188d
@@ -36,7 +36,7 @@ the clock tree the clocks are ideal. Area is standard-cell area from the flow's 
      - not timed
      - 1.05% of tiles (placer estimate)
      - not run
-     - 8,560
+     - 14,727
      - trial_place.rst
    * - clock-tree trial
      - 5b0188d, flow of 2f93f87 without the scan grouping
@@ -46,5 +46,5 @@ the clock tree the clocks are ideal. Area is standard-cell area from the flow's 
      - +23.5
      - not run
      - not run
-     - 15,082 (all, with SRAMs)
+     - 15,082
      - cts_trial.rst
