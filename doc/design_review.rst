@@ -124,3 +124,14 @@ below was shown with a failing case, and each fix is part of the specification.
        entry of a group, after the previous selection has ended, and holds them
        to the end of that group's selection.
      - bench run ring
+   * - R11
+     - medium
+     - The plan's floorplan put the coefficient store pair at the south-east
+       corner and the selection unit at the south-west, about 150 um apart.
+       The lanes read the coefficient store in every MAC cycle, and that route
+       would add to the SRAM's read time of about 240 ps on a path that must
+       reach a register within the 941 ps cycle.
+     - The coefficient store pair is placed at the west end of the south edge,
+       next to the selection unit, with the Gram store pairs to its east.
+     - trial placement: the coefficient read into the lanes has +45 ps of
+       slack after placement

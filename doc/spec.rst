@@ -536,7 +536,7 @@ Floorplan
     |                                                                                |
     W chain_in_*  chain FIFOs   Gram array, lanes west to east    adder  chain_out_* E
     |                                                                                |
-    | selection  [GS0 MY]> <[GS1 R0]  [GS2 MY]> <[GS3 R0]  tail  [CF0 MY]> <[CF1 R0] |
+    | [CF0 MY]> <[CF1 R0]  selection  [GS0 MY]> <[GS1 R0]  [GS2 MY]> <[GS3 R0]  tail |
     +--------------------------------------------------------------------------------+
            south edge: res_*, ring_*, scan_*, clk, rst_n, ring_clk, ring_rst_n
 
@@ -552,6 +552,9 @@ The outline is a 1.6:1 rectangle, long from west to east along the chain.
 - The channel store pairs take 43.4 um each at the north-west and north-east, and
   the channel write unit sits between them under the ``ch_*`` pins. The Gram and
   coefficient store pairs take 26.7 um each along the south edge.
+- The coefficient store pair sits at the west end of the south edge, next to
+  the selection unit, because the lanes read it in every MAC cycle. The Gram
+  store pairs follow to the east, where the tail store writes them.
 - Macro halos and soft blockages keep logic out of the channel mouths where
   global routing shows overflow.
 - Pins are placed by script next to their first or last register, on M5 along
@@ -594,11 +597,11 @@ macros over the core after synthesis and scan.
 Two rows of 42 um macros leave a 24 um band between them where they overlap,
 and the north and south rows fill about 87 um and 80 um of the 173 um width.
 The trial synthesis sets the final figure, and the outline is fixed at RTL
-freeze.
-
-.. note::
-
-   The final outline is given in the README's table of results.
+freeze. The trial netlist has about 69,000 placed cells, well above the first
+estimate, because the selection unit alone maps to about 33,000 cells. Sized by
+the flow for 54% starting utilization it gives a die of 215.946 x 133.920 um
+(aspect 1.61) at 54.2% (run record of the trial placement). The final outline
+is given in the README's table of results.
 
 
 Lane count
@@ -655,11 +658,20 @@ and the interface specification, and the bench runs are selected by plusargs.
      - tail
      - configuration changes between groups and during a group, capture,
        update and shift, strobe priority, counter readback
-   * - resets
-     - tail and head-and-tail
+   * - resets, resets_alone
+     - tail, head and tail
      - each reset alone and both together at the minimum length, from a random
-       start, in mid-traffic and in each cycle of a configuration transfer, and
-       an access in the first cycle after each reset ends
+       start and in mid-traffic, and an access in the first cycle after each
+       reset ends
+   * - reset_sweep, ring_reset_sweep
+     - tail
+     - a compute reset and a ring reset at each offset of a configuration
+       transfer, then the configuration in force for the next group
+   * - boundary
+     - tail
+     - short groups on which one LSB at a bit cut, a coefficient tie rounded up
+       or r off by one changes the result list, and long ``res_ready`` holds
+       that fill the index FIFO
 
 Turnaround, selection and hop figures are the worst over every run. Beside the
 bench runs, the sign-off runs the testbench on the netlists with gate-level
