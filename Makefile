@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
+.PHONY: own-checks cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
 
 # MODEL AND BENCH
 cases:
@@ -59,5 +59,20 @@ clean-flow:
 # CI AND SIGN-OFF
 test: test-model bench mutants place early check-floorplan
 
+# OWN CHECKS
+# The figures that the sign-off command does not measure, on the final layout.
+CHECK = signoff/checks/run_tcl.sh openroad signoff/checks
+own-checks:
+	$(CHECK)/utilization.tcl $(RESULTS)/2_1_floorplan.odb 54 2 $(RESULTS)/6_final.odb
+	$(CHECK)/slvt_share.tcl $(RESULTS)/6_final.odb
+	$(CHECK)/clock_tree.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	signoff/checks/scan_shift.py $(RESULTS)/6_final.odb
+	signoff/checks/reset_x.py design.json
+	signoff/checks/power_trace.py $(RESULTS)/6_final.odb --build build/checks/power
+	$(CHECK)/power_idle.tcl $(RESULTS)/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd $(RESULTS)/6_final.spef
+	$(CHECK)/fanout.tcl $(RESULTS)/6_final.odb
+	$(CHECK)/stage_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
+# Both parts run even when one fails, and the target fails if either does.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; $(MAKE) -k own-checks || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; exit $$status

@@ -29,3 +29,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains by the flow's own script after synthesis"
+
+# OWN CHECKS
+# Each own check is seen to fail once on a damaged copy of its input.
+[[fault]]
+name = "own_utilization"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/thin_floorplan.tcl build/flow/results/asap7/sus_node/base/2_1_floorplan.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/utilization.tcl build/flow/results/asap7/sus_node/base/2_1_floorplan.odb 54 2 build/flow/results/asap7/sus_node/base/6_final.odb"
+says = "is not within 2 points of 54%"
+needs = ["build/flow/results/asap7/sus_node/base/2_1_floorplan.odb", "build/flow/results/asap7/sus_node/base/6_final.odb"]
+
+[[fault]]
+name = "own_slvt_share"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/slvt_heavy.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/slvt_share.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+says = "is over 35%"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+
+[[fault]]
+name = "own_clock_tree"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/bypass_clock_tree.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/clock_tree.tcl build/flow/results/asap7/sus_node/base/6_final.odb build/flow/results/asap7/sus_node/base/6_final.spef"
+says = "clk has no clock tree"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb", "build/flow/results/asap7/sus_node/base/6_final.spef"]
+
+[[fault]]
+name = "own_scan_shift_cut"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/cut_scan_chain.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/base/6_final.odb"
+says = "chain 5 stops at net scan_en"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+
+[[fault]]
+name = "own_scan_shift_enable"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/scan_enable_lost.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/base/6_final.odb"
+says = "chain 5 shifted"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+
+[[fault]]
+name = "own_reset_x"
+patch = "tests/faults/reset_x_held_output.patch"
+command = "signoff/checks/reset_x.py design.json"
+says = "unknown after the resets: chain_out_valid"
