@@ -220,8 +220,8 @@ Units and pipeline
      - Clock
    * - channel write
      - ``chw_``
-     - beat register, slot allocation, skid register, two bank writes a beat
-     - gate ``u_cg_chw``
+     - head and skid registers, slot allocation, two bank writes a beat
+     - ``clk`` (fine gates)
    * - Gram array
      - ``gram_``
      - row register, ``LANES`` lanes (``gram_lane``), adder tree, accumulator,
@@ -472,9 +472,13 @@ Clocks, gating and resets
 ``scan_mode`` high).
 
 Coarse clock gates (``clock_gate`` wrappers around an ICG with its test enable on
-``scan_en``) sit near the root, one each for the channel write, Gram array,
-chain, tail store and selection (``u_cg_chw``, ``u_cg_gram``, ``u_cg_chain``,
-``u_cg_tail``, ``u_cg_sel``). The control unit registers each unit's busy into
+``scan_en``) sit near the root, one each for the Gram array, chain, tail store
+and selection (``u_cg_gram``, ``u_cg_chain``, ``u_cg_tail``, ``u_cg_sel``).
+The channel write unit has no coarse gate. Its head and skid registers take
+``ch_data`` at the north port, so they run on the ungated clock next to the mean
+clock arrival that the port budget counts from (a gated branch put them 85 ps
+late and took hold buffers that broke setup), and its 128-bit registers are
+gated by the fine gates of their load enables. The control unit registers each unit's busy into
 its enable, so every enable has a full cycle. A unit on a gated clock keeps busy
 high while any work, pulse register or pending event is inside it. The SRAMs run
 on the ungated clock, and their enables gate them. At idle (clock running, no

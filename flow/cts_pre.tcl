@@ -3,7 +3,7 @@
 set_wire_rc -clock -layer M5
 
 # COARSE GATES NEAR THE ROOT
-# The five unit gates have registered enables with a full cycle, so they are moved next to the clk pin
+# The four unit gates have registered enables with a full cycle, so they are moved next to the clk pin
 # and each drives its own subtree. The detailed placer then legalizes them in a row above the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     incr offset
   }
 }
-if { $offset != 3 } {
-  utl::error FLW 920 "Expected five coarse clock gates, found [expr { $offset + 2 }]"
+if { $offset != 2 } {
+  utl::error FLW 920 "Expected four coarse clock gates, found [expr { $offset + 2 }]"
 }
 detailed_placement

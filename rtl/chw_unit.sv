@@ -1,7 +1,6 @@
 // Channel write unit: takes channel beats and writes them into the channel store slots.
 module chw_unit (
   input  logic         clk,
-  input  logic         gclk,
   input  logic         rst,
 
   input  logic         ch_valid,
@@ -10,7 +9,6 @@ module chw_unit (
   input  logic         ch_last,
 
   input  logic         cfg_loaded,
-  output logic         chw_busy,
 
   output logic [3:0]   cs_ce,
   output logic [3:0]   cs_we,
@@ -121,15 +119,15 @@ module chw_unit (
     end
   end
 
-  // The skid register only loads while the head holds an earlier beat, so chw_busy has been high
-  // for a cycle and the gated clock runs.
-  always_ff @(posedge gclk) begin
+  // The skid register takes ch_data like the head, so both port registers sit on the ungated clock
+  // next to the mean clock arrival that the port budget counts from.
+  always_ff @(posedge clk) begin
     if (skid_input_load) begin
       skid_data <= ch_data;
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       skid_address <= 8'd0;
       skid_half <= 1'b0;
@@ -167,7 +165,5 @@ module chw_unit (
     assign cs_addr[8*bank +: 8] = cs_rd_en[bank] ? cs_rd_addr : head_address;
     assign cs_wd[64*bank +: 64] = head_data[64*(bank % 2) +: 64];
   end
-
-  assign chw_busy = ch_valid || head_valid || skid_valid;
 
 endmodule

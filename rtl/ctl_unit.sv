@@ -14,14 +14,12 @@ module ctl_unit (
   output logic        ring_comp_rst,
   output logic        ring_rst,
 
-  input  logic        chw_busy,
   input  logic        gram_busy,
   input  logic        chain_busy,
   input  logic        tail_busy,
   input  logic        sel_active,
   input  logic        sel_wake,
   input  logic        cfg_tail,
-  output logic        chw_enable,
   output logic        gram_enable,
   output logic        chain_enable,
   output logic        tail_enable,
@@ -74,7 +72,6 @@ module ctl_unit (
   assign chain_request = chain_busy || gram_busy || reset_now || chain_rst;
 
   always_ff @(posedge clk) begin
-    chw_enable <= chw_busy || reset_now || chw_rst;
     gram_enable <= gram_busy || reset_now || gram_rst;
     chain_enable <= chain_request;
     tail_enable <= tail_busy || (cfg_tail && chain_request) || reset_now || tail_rst;

@@ -68,7 +68,6 @@ module sus_node #(
   logic        ring_comp_rst;
   logic        ring_rst;
 
-  logic        chw_busy;
   logic        gram_busy;
   logic        chain_busy;
   logic        tail_busy;
@@ -76,7 +75,6 @@ module sus_node #(
   logic        sel_active;
   logic        sel_wake;
 
-  logic        chw_enable;
   logic        gram_enable;
   logic        chain_enable;
   logic        tail_enable;
@@ -111,14 +109,12 @@ module sus_node #(
     .sel_rst          (sel_rst),
     .ring_comp_rst    (ring_comp_rst),
     .ring_rst         (ring_rst),
-    .chw_busy         (chw_busy),
     .gram_busy        (gram_busy),
     .chain_busy       (chain_busy),
     .tail_busy        (tail_busy),
     .sel_active       (sel_active),
     .sel_wake         (sel_wake),
     .cfg_tail         (cfg_tail),
-    .chw_enable       (chw_enable),
     .gram_enable      (gram_enable),
     .chain_enable     (chain_enable),
     .tail_enable      (tail_enable),
@@ -137,18 +133,10 @@ module sus_node #(
   );
 
   // CLOCK GATES
-  logic chw_clk;
   logic gram_clk;
   logic chain_clk;
   logic tail_clk;
   logic sel_clk;
-
-  clock_gate u_cg_chw (
-    .clk         (clk),
-    .enable      (chw_enable),
-    .test_enable (scan_en),
-    .gated_clk   (chw_clk)
-  );
 
   clock_gate u_cg_gram (
     .clk         (clk),
@@ -212,14 +200,12 @@ module sus_node #(
 
   chw_unit u_chw (
     .clk        (clk),
-    .gclk       (chw_clk),
     .rst        (chw_rst),
     .ch_valid   (ch_valid),
     .ch_ready   (ch_ready),
     .ch_data    (ch_data),
     .ch_last    (ch_last),
     .cfg_loaded (ports_open),
-    .chw_busy   (chw_busy),
     .cs_ce      (cs_ce),
     .cs_we      (cs_we),
     .cs_addr    (cs_addr),
