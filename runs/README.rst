@@ -48,3 +48,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 15,082
      - cts_trial.rst
+   * - CI rehearsal, clean clone
+     - 82ed44e
+     - detailed placement
+     - +4.4
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 14,721
+     - this table (``.ci/run`` passed in 22 minutes on four threads)
