@@ -7,4 +7,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # FILL
-export USE_FILL = 1
+# The platform ships no metal fill rules (FILL_CONFIG), so only filler cells are placed.
+export USE_FILL = 0
