@@ -30,6 +30,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains by the flow's own script after synthesis"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and enters its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous at the port and enters its two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cfg_cdc.ack_q", "u_ring.u_cfg_cdc.req_q", "u_ring.u_cfg_cdc.want_q", "u_ring.u_count_cdc.ack_q", "u_ring.u_count_cdc.req_q"]
+reason = "request, acknowledge and want levels of the two four-phase handshakes between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cfg_cdc.hold_q"]
+to = ["u_ring.u_cfg_cdc.cfg_cap", "u_ring.u_cfg_cdc.cfg_head", "u_ring.u_cfg_cdc.cfg_shift", "u_ring.u_cfg_cdc.cfg_tail", "u_ring.u_cfg_cdc.cfg_threshold"]
+reason = "the configuration hold register is loaded before the request rises and copied on clk only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_count_cdc.snapshot_q"]
+to = ["u_ring.u_count_cdc.counter_shadow"]
+reason = "the counter snapshot is loaded before the acknowledge rises and copied on ring_clk only once the synchronized acknowledge is high"
+
 # OWN CHECKS
 # Each own check is seen to fail once on a damaged copy of its input.
 [[fault]]
