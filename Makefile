@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
 
 # MODEL AND BENCH
 cases:
@@ -62,15 +62,32 @@ test: test-model bench mutants place early check-floorplan
 # OWN CHECKS
 # The figures that the sign-off command does not measure, on the final layout.
 CHECK = signoff/checks/run_tcl.sh openroad signoff/checks
-own-checks:
+OWN_CHECKS = check-utilization check-slvt check-clock-tree check-scan check-reset check-power check-fanout check-stage-slack
+own-checks: $(OWN_CHECKS)
+
+check-utilization:
 	$(CHECK)/utilization.tcl $(RESULTS)/2_1_floorplan.odb 54 2 $(RESULTS)/6_final.odb
+
+check-slvt:
 	$(CHECK)/slvt_share.tcl $(RESULTS)/6_final.odb
+
+check-clock-tree:
 	$(CHECK)/clock_tree.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
+check-scan:
 	signoff/checks/scan_shift.py $(RESULTS)/6_final.odb
+
+check-reset:
 	signoff/checks/reset_x.py design.json
+
+check-power:
 	signoff/checks/power_trace.py $(RESULTS)/6_final.odb --build build/checks/power
 	$(CHECK)/power_idle.tcl $(RESULTS)/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd $(RESULTS)/6_final.spef
+
+check-fanout:
 	$(CHECK)/fanout.tcl $(RESULTS)/6_final.odb
+
+check-stage-slack:
 	$(CHECK)/stage_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 # Both parts run even when one fails, and the target fails if either does.

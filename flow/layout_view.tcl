@@ -9,4 +9,4 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -resolution 0.2 $::env(PICTURE)
+save_image -resolution 0.6 $::env(PICTURE)

@@ -58,3 +58,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,721
      - this table (``.ci/run`` passed in 22 minutes on four threads)
+   * - first full pass
+     - 2f93f87
+     - detailed route, final report (GDS stream faulty)
+     - -24.9 (sign-off, SS)
+     - -0.045 (sign-off, SS)
+     - -6.0 (sign-off, FF)
+     - 0
+     - 0 router violations; deck not meaningful
+     - 15,359 (cells and SRAMs)
+     - first_pass.rst
