@@ -66,7 +66,11 @@ Sign-off by group
 Own scripts on ``6_final.odb``: utilization 54.34% at the start and 56.69% final, SLVT 14.61%,
 clock insertion at SS 389 to 589 ps (skew 200 ps) on ``clk`` and 132 to 179 ps on ``ring_clk``;
 all pass. The scan shift simulation fails on 6 of 16 chains (33 to 38 of 64 bits wrong), which
-looks like a zero-delay race between gated and ungated flops but was not analysed.
+looks like a zero-delay race between gated and ungated flops but was not analysed. Idle
+standard-cell power is 2.46 mW against 17.48 mW at full load from the workload's activity, 14.07%
+(limit 15%): pass. Fanout fails with 430 registers over 32 sinks (worst ``u_gram.token_half[1]``,
+516), and the stage-slack check fails: stages 3, 10 and 18 have no endpoint under their names and
+the stages spread over 411 ps.
 
 Cause and fix
 -------------
