@@ -68,3 +68,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0 router violations; deck not meaningful
      - 15,359 (cells and SRAMs)
      - first_pass.rst
+   * - CI rehearsal, clean clone
+     - f976b20 (RTL of d36cde9)
+     - detailed placement
+     - +0.6
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - this table (``.ci/run`` passed in 22 minutes on eight threads)
