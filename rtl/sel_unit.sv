@@ -111,8 +111,8 @@ module sel_unit (
 
   // SUBUNIT SIGNALS
   logic [31:0][15:0]  keys;
-  logic [15:0]        max_key;
-  logic [4:0]         max_index;
+  logic [15:0]        sel_s3_max_key;
+  logic [4:0]         sel_s3_max_index;
   logic               rsqrt_start;
   logic [14:0]        root;
   logic               root_ready;
@@ -133,17 +133,17 @@ module sel_unit (
   logic               scale_gs_req;
   logic [1:0]         scale_gs_req_bank;
   logic [7:0]         scale_gs_req_addr;
-  logic [1:0]         lane_e_valid;
-  logic [1:0][4:0]    lane_e_user;
-  logic [1:0][15:0]   lane_e_i;
-  logic [1:0][15:0]   lane_e_q;
+  logic [1:0]         sel_s10_e_valid;
+  logic [1:0][4:0]    sel_s10_e_user;
+  logic [1:0][15:0]   sel_s10_e_i;
+  logic [1:0][15:0]   sel_s10_e_q;
   logic [1:0]         coef_valid;
   logic [4:0]         coef_user;
   logic [31:0]        coef_data;
-  logic               update_valid;
-  logic [4:0]         update_user;
-  logic [14:0]        update_norm;
-  logic               update_drop;
+  logic               sel_s18_update_valid;
+  logic [4:0]         sel_s18_update_user;
+  logic [14:0]        sel_s18_update_norm;
+  logic               sel_s18_update_drop;
   logic               scale_idle;
   logic [1:0]         lane_operand_load;
   logic [1:0]         lane_idle;
@@ -173,9 +173,9 @@ module sel_unit (
   logic [6:0]         push_data;
 
   always_comb begin
-    stop = !max_key[15] || (max_key[14:0] == 15'd0);
+    stop = !sel_s3_max_key[15] || (sel_s3_max_key[14:0] == 15'd0);
     space = ({1'b0, fifo_count} + {5'd0, sel_s4_push_valid}) < 6'd16;
-    pivot_onehot = 32'd1 << max_index;
+    pivot_onehot = 32'd1 << sel_s3_max_index;
     remaining = sel_s19_active & ~pivot_onehot;
     remaining_rest = remaining & (remaining - 32'd1);
     last_round = (sel_s4_round == sel_s0_cap_last) || (remaining == 32'd0);
@@ -192,7 +192,7 @@ module sel_unit (
     if (sel_s4_state == RESULT) begin
       pivot_issue = round_start && (sel_s4_round != 4'd0);
       pivot_pair = !((pivot_cycles == 4'd1) && sel_s4_round[0]);
-      pivot_row_user = max_index;
+      pivot_row_user = sel_s3_max_index;
       pivot_row_addr = 3'd0;
     end else begin
       pivot_issue = (sel_s4_state == ROUND) && (sel_s4_pivot_left != 4'd0);
@@ -287,12 +287,12 @@ module sel_unit (
             end
           end else if (!sel_s4_pending_valid || space) begin
             sel_s4_pending_valid <= 1'b1;
-            sel_s4_pending_user <= max_index;
+            sel_s4_pending_user <= sel_s3_max_index;
             if (last_round) begin
               sel_s4_state <= FINAL;
             end else begin
               sel_s4_state <= ROUND;
-              sel_s4_pivot <= max_index;
+              sel_s4_pivot <= sel_s3_max_index;
               sel_s4_pivot_left <= (pivot_cycles == 4'd0) ? 4'd0 : (pivot_cycles - 4'd1);
               sel_s4_pivot_addr <= 3'd1;
               sel_s4_go_wait <= go_cycles - 4'd1;
@@ -369,8 +369,8 @@ module sel_unit (
     for (int k = 0; k < 32; k++) begin
       if (sel_s0_diag_data && (sel_s0_diag_data_row == k[4:2])) begin
         sel_s19_norm[k] <= gs_rd_data[32 * (k % 4) + 15] ? 15'd0 : gs_rd_data[32 * (k % 4) +: 15];
-      end else if (update_valid && (update_user == k[4:0])) begin
-        sel_s19_norm[k] <= update_norm;
+      end else if (sel_s18_update_valid && (sel_s18_update_user == k[4:0])) begin
+        sel_s19_norm[k] <= sel_s18_update_norm;
       end
     end
   end
@@ -382,9 +382,9 @@ module sel_unit (
       for (int k = 0; k < 32; k++) begin
         if (sel_s0_diag_data && (sel_s0_diag_data_row == k[4:2])) begin
           sel_s19_active[k] <= 1'b1;
-        end else if (pivot_taken && (max_index == k[4:0])) begin
+        end else if (pivot_taken && (sel_s3_max_index == k[4:0])) begin
           sel_s19_active[k] <= 1'b0;
-        end else if (update_valid && (update_user == k[4:0]) && update_drop) begin
+        end else if (sel_s18_update_valid && (sel_s18_update_user == k[4:0]) && sel_s18_update_drop) begin
           sel_s19_active[k] <= 1'b0;
         end
       end
@@ -401,8 +401,8 @@ module sel_unit (
   sel_argmax u_argmax (
     .clk       (clk),
     .keys      (keys),
-    .max_key   (max_key),
-    .max_index (max_index)
+    .max_key   (sel_s3_max_key),
+    .max_index (sel_s3_max_index)
   );
 
   // RECIPROCAL SQUARE ROOT
@@ -412,7 +412,7 @@ module sel_unit (
     .clk     (clk),
     .sel_rst (sel_rst),
     .start   (rsqrt_start),
-    .norm    (max_key[14:0]),
+    .norm    (sel_s3_max_key[14:0]),
     .root    (root),
     .ready   (root_ready)
   );
@@ -451,10 +451,10 @@ module sel_unit (
       .gs_req_addr  (lane_gs_req_addr[l]),
       .start_pending (lane_start_pending[l]),
       .start_bank   (lane_start_bank[l]),
-      .e_valid      (lane_e_valid[l]),
-      .e_user       (lane_e_user[l]),
-      .e_i          (lane_e_i[l]),
-      .e_q          (lane_e_q[l]),
+      .e_valid      (sel_s10_e_valid[l]),
+      .e_user       (sel_s10_e_user[l]),
+      .e_i          (sel_s10_e_i[l]),
+      .e_q          (sel_s10_e_q[l]),
       .coef_valid   (coef_valid[l]),
       .coef_user    (coef_user),
       .coef_data    (coef_data),
@@ -467,10 +467,10 @@ module sel_unit (
   sel_scale u_scale (
     .clk          (clk),
     .sel_rst      (sel_rst),
-    .e_valid      (lane_e_valid),
-    .e_user       (lane_e_user),
-    .e_i          (lane_e_i),
-    .e_q          (lane_e_q),
+    .e_valid      (sel_s10_e_valid),
+    .e_user       (sel_s10_e_user),
+    .e_i          (sel_s10_e_i),
+    .e_q          (sel_s10_e_q),
     .lane_gram_req  (lane_gs_req),
     .lane_gram_bank (lane_gs_req_bank),
     .root         (root),
@@ -484,10 +484,10 @@ module sel_unit (
     .coef_valid   (coef_valid),
     .coef_user    (coef_user),
     .coef_data    (coef_data),
-    .update_valid (update_valid),
-    .update_user  (update_user),
-    .update_norm  (update_norm),
-    .update_drop  (update_drop),
+    .update_valid (sel_s18_update_valid),
+    .update_user  (sel_s18_update_user),
+    .update_norm  (sel_s18_update_norm),
+    .update_drop  (sel_s18_update_drop),
     .idle         (scale_idle)
   );
 
@@ -617,7 +617,7 @@ module sel_unit (
   logic any_operand;
 
   always_comb begin
-    any_update = update_valid;
+    any_update = sel_s18_update_valid;
     any_operand = |lane_operand_load;
   end
 
