@@ -64,7 +64,28 @@ def sram_model(name):
     return strip_timing(fixed)
 
 
-def write_models(folder, sequential="kit"):
+def flop_delay(text, clock_to_q):
+    """Puts a clock-to-output delay in ns on the output buffer of every flip-flop model."""
+    delayed = set()
+
+    def delay(match):
+        body = match.group(0)
+        name = re.match(r"module\s+(\w+)", body)[1]
+        if not re.match(r"(DFF|SDF)", name):
+            return body
+        body, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", rf"\1buf #({clock_to_q}) (\2, \3);",
+                              body, flags=re.M)
+        if count == 1:
+            delayed.add(name)
+        return body
+
+    text = re.sub(r"^module\s.*?^endmodule", delay, text, flags=re.S | re.M)
+    if "SDFHx1_ASAP7_75t_R" not in delayed:
+        raise RuntimeError("the output buffer of SDFHx1 is not in the expected form")
+    return text
+
+
+def write_models(folder, sequential="kit", clock_to_q=None):
     """Writes the models and returns their files; sequential is 'kit' (UDPs) or 'behavioural'."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -73,7 +94,8 @@ def write_models(folder, sequential="kit"):
             raise RuntimeError(f"missing kit model {KIT / 'stdcell' / name}")
     cells = "".join(strip_timing((KIT / "stdcell" / name).read_text()) for name in CELL_FILES)
     if sequential == "kit":
-        cells += strip_timing((KIT / "stdcell" / SEQUENTIAL_FILE).read_text())
+        flops = strip_timing((KIT / "stdcell" / SEQUENTIAL_FILE).read_text())
+        cells += flop_delay(flops, clock_to_q) if clock_to_q else flops
     else:
         cells += "".join(BEHAVIOURAL.format(drive=drive, flavour="R") for drive in (1, 2, 3, 4))
         cells += "".join(BEHAVIOURAL_GATE.format(drive=drive, flavour="R")

@@ -13,6 +13,12 @@ from results import CheckError, figure, run_check
 HERE = Path(__file__).resolve().parent
 CHAINS = 16
 
+# Clock buffers have no delay here, but each still costs a delta cycle, and the tree balances its
+# gated branches with long chains of delay buffers. A flop many buffers deeper than the one that
+# feeds its SI would then take the new bit. The flop models get a clock-to-output delay, so every
+# clock pin sees the edge before any flop output moves. Hold on these paths is left to STA.
+CLOCK_TO_Q = 0.05                            # ns
+
 
 def trace_chain(chain, netlist, drivers):
     """Scan flops of one chain from scan_out back to scan_in, and the inversions on the way."""
@@ -43,18 +49,36 @@ def trace_chain(chain, netlist, drivers):
     return flops, inversions
 
 
+def clock_root(flop, netlist, drivers):
+    """The port whose clock reaches a flop, through buffers, inverters and clock gates."""
+    net = netlist.resolve(netlist.instances[flop][1].get("CLK", ""))
+    seen = set()
+    while net in drivers:
+        if net in seen:
+            raise CheckError(f"the clock of {flop} loops")
+        seen.add(net)
+        instance, pin = drivers[net]
+        cell, pins = netlist.instances[instance]
+        next_pin = "CLK" if cell.startswith("ICG") else "A"
+        if not re.match(r"(BUF|HB|INV|CKINV|ICG)", cell) or next_pin not in pins:
+            raise CheckError(f"the clock of {flop} comes from {cell} {instance}")
+        net = netlist.resolve(pins[next_pin])
+    return net
+
+
 def main(arguments):
     source = Path(arguments.netlist)
     if not source.is_file():
         raise CheckError(f"missing file {source}")
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
-    models = kit_models.write_models(build / "models")
+    models = kit_models.write_models(build / "models", clock_to_q=CLOCK_TO_Q)
     path = written_from(source, build)
     netlist = Netlist(path)
     drivers = netlist.drivers(kit_models.output_pins(models))
 
     # CHAINS FROM THE NETLIST
+    failures = []
     plusargs = []
     chained = set()
     for chain in range(CHAINS):
@@ -63,6 +87,11 @@ def main(arguments):
             raise CheckError(f"chain {chain} holds no scan flop")
         chained.update(flops)
         figure(f"scan_chain{chain}_flops", len(flops))
+        # Both clocks shift together in the bench, so a chain that crosses from one to the other
+        # would pass here and fail on silicon.
+        roots = sorted({clock_root(flop, netlist, drivers) for flop in flops})
+        if len(roots) != 1:
+            failures.append(f"chain {chain} holds flops on {' and '.join(roots)}")
         plusargs += [f"+length{chain}={len(flops)}", f"+invert{chain}={inversions % 2}"]
     flops = [name for name, (cell, pins) in netlist.instances.items() if re.match(r"(SDF|DFF)", cell)]
     unchained = [name for name in flops if name not in chained]
@@ -81,7 +110,6 @@ def main(arguments):
                                timeout=arguments.timeout)
     (build / "simulate.log").write_text(simulated.stdout + simulated.stderr)
 
-    failures = []
     results = {}
     for line in simulated.stdout.splitlines():
         if line.startswith("MISMATCH") or line.startswith("ERROR"):
