@@ -92,4 +92,4 @@ check-stage-slack:
 
 # Both parts run even when one fails, and the target fails if either does.
 signoff: finish
-	status=0; $(MAKE) -k own-checks || status=1; signoff run $(SIGNOFF_CONFIG) || status=1; exit $$status
+	status=0; $(MAKE) -k own-checks || status=1; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; exit $$status

@@ -8,5 +8,7 @@ export CTS_CLUSTER_DIAMETER = 40
 # Port delays follow the tree, so timing repair runs in POST_CTS_TCL once the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SUS_FLOW_SDC = $(FLOW_DIR)/sus_node.sdc
-export HOLD_SLACK_MARGIN = 10
+# Sign-off found hold at FF 6 ps short in functional mode and 3.6 ps short on a shift path where the
+# flow, with a margin of 10 ps, saw it met.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0

@@ -1,9 +1,13 @@
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # at_mean_arrival needs the built tree, and the flow dropped SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(SUS_FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -22,3 +22,21 @@ if { $offset != 2 } {
   utl::error FLW 920 "Expected four coarse clock gates, found [expr { $offset + 2 }]"
 }
 detailed_placement
+
+# SRAM CLOCK PINS
+# Left on the net, the SRAMs get a macro tree of their own, and the tree builder delays the whole
+# register tree by about 400 ps of buffers to match it. They are taken off for the build and hung
+# on register leaves afterwards (cts_post.tcl).
+set ::sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if { $pin == "NULL" || [$pin getNet] == "NULL" } {
+    utl::error FLW 921 "SRAM [$inst getName] has no clock connection"
+  }
+  lappend ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+utl::info FLW 922 "[expr { [llength $::sram_clock_nets] / 2 }] SRAM clock pins taken off the tree"
