@@ -457,10 +457,19 @@ the SRAM needs 50 ps of setup and 50 ps of hold, and the hold buffers sit in the
 channel between each pair of macros.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
-within about 5% of the period before detailed routing starts. No datapath
-register drives more than 32 sinks, so the lane enables, the SRAM address
-registers and the pivot broadcast are copied where placed timing shows the
-load. SLVT cells are at most 35% of all cells.
+within about 5% of the period before detailed routing starts. SLVT cells are at
+most 35% of all cells.
+
+No datapath register drives more than 32 sinks, counted through buffers and
+inverters. About 430 registers exceed that in the netlist: the Gram lane token
+and diagonal flags, the pivot broadcast, the multiplier operands of the lanes,
+the tail's shift and the chain FIFO pointers. They are copied in the flow
+rather than in the RTL, because the copies must follow placement. After the
+first global placement each such register's load tree is split into location
+groups of at most 24 sinks, every further group gets a copy of the register
+under the same clock and enable, and the inverters of the old tree are rebuilt
+per group. The copies are placed at their group's centre and then go through
+the scan stitching, placement and timing repair like any other flop.
 
 
 Clocks, gating and resets
@@ -510,6 +519,15 @@ Gram store contents in place but invalid. A ring reset returns the ring's
 configuration registers to their defaults and idles both handshakes, and the
 compute side runs on with its copy.
 
+The tree is built with the SRAM clock pins taken off the net. Left on it, the
+tree builder gives the SRAMs a macro tree of their own and delays the whole
+register tree by up to 23 buffers to match it, which put port registers 70 ps
+from the mean arrival. After the build each SRAM gets a clock buffer beside its
+clock pin, fed from the net above the ungated register leaf that lies near the
+pin and is clocked closest to the mean register arrival. Clock wires are
+estimated with M5's resistance, and the hold repair after the tree keeps a
+margin of 20 ps.
+
 Both crossings are held data qualified by a four-phase request and acknowledge
 whose levels pass ``sync2`` wrappers. The hold and snapshot registers are the
 only multi-bit signals that cross.
@@ -522,7 +540,8 @@ The design has full scan. Every flop becomes an SDFH scan flop through our own
 odb script, because the flow's scan replacement does not work with this kit.
 SDFH has only a QN output, so every scan cell inverts and a chain returns its
 data inverted after an odd number of cells. The 16 chains are stitched in
-placement order by the same script. Chains 0 to 14 are on ``clk`` and chain 15
+placement order by the same script, after the register copies for the fanout
+limit are made, so the copies are on the chains too. Chains 0 to 14 are on ``clk`` and chain 15
 on ``ring_clk``, balanced within each domain. No chain crosses a domain, and no
 chain ends on the first stage of a synchronizer. The scan ports exist in the RTL
 with ``scan_out`` tied low and are connected at insertion. A shift simulation
