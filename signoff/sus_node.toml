@@ -104,3 +104,17 @@ name = "own_reset_x"
 patch = "tests/faults/reset_x_held_output.patch"
 command = "signoff/checks/reset_x.py design.json"
 says = "unknown after the resets: chain_out_valid"
+
+[[fault]]
+name = "own_fanout"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/wide_register.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/fanout.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+says = "registers drive more than 32 sinks"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+
+[[fault]]
+name = "own_idle_power"
+build = "sh tests/faults/idle_as_full_load.sh build/checks/power"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/power_idle.tcl build/flow/results/asap7/sus_node/base/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd build/flow/results/asap7/sus_node/base/6_final.spef"
+says = "of full load, more than 15%"
+needs = ["build/flow/results/asap7/sus_node/base/6_final.odb", "build/flow/results/asap7/sus_node/base/6_final.spef", "build/checks/power/steady.vcd", "build/checks/power/idle.vcd"]
