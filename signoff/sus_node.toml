@@ -53,8 +53,8 @@ reason = "request, acknowledge and want levels of the two four-phase handshakes 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_cfg_cdc.hold_q"]
-to = ["u_ring.u_cfg_cdc.cfg_cap", "u_ring.u_cfg_cdc.cfg_head", "u_ring.u_cfg_cdc.cfg_shift", "u_ring.u_cfg_cdc.cfg_tail", "u_ring.u_cfg_cdc.cfg_threshold"]
-reason = "the configuration hold register is loaded before the request rises and copied on clk only once the synchronized request is high"
+to = ["u_ring.u_cfg_cdc.cfg_cap", "u_ring.u_cfg_cdc.cfg_head*", "u_ring.u_cfg_cdc.cfg_shift", "u_ring.u_cfg_cdc.cfg_tail", "u_ring.u_cfg_cdc.cfg_threshold"]
+reason = "the configuration hold register is loaded before the request rises and copied on clk only once the synchronized request is high; cfg_head has placement copies for its fanout, named cfg_head*_copyN"
 
 [[crossing]]
 scheme = "qualified"
