@@ -9,6 +9,7 @@ export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export SUS_FLOW_SDC = $(FLOW_DIR)/sus_node.sdc
 # Sign-off found hold at FF 6 ps short in functional mode and 3.6 ps short on a shift path where the
-# flow, with a margin of 10 ps, saw it met.
-export HOLD_SLACK_MARGIN = 20
+# flow, with a margin of 10 ps, saw it met. A margin of 20 ps took 12,226 hold buffers, and those on
+# the ch_data inputs cost 390 ps of setup at SS.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
