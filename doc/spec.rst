@@ -522,11 +522,14 @@ compute side runs on with its copy.
 The tree is built with the SRAM clock pins taken off the net. Left on it, the
 tree builder gives the SRAMs a macro tree of their own and delays the whole
 register tree by up to 23 buffers to match it, which put port registers 70 ps
-from the mean arrival. After the build each SRAM gets a clock buffer beside its
-clock pin, fed from the net above the ungated register leaf that lies near the
-pin and is clocked closest to the mean register arrival. Clock wires are
-estimated with M5's resistance, and the hold repair after the tree keeps a
-margin of 20 ps.
+from the mean arrival. After the build each SRAM is fed by two buffers, one
+beside a driver of the ungated tree and one beside the SRAM's clock pin, so the
+tree's net sees only a short stub. The tree net is chosen by its arrival, with
+two corrections on the measured arrival, so that the SRAM is clocked 40 ps
+ahead of the mean register arrival. The advance goes to the SRAM read paths,
+which bind, while the address and write paths and the SRAM input hold have
+room. Clock wires are estimated with M5's resistance, and the hold repair after
+the tree keeps a margin of 15 ps.
 
 Both crossings are held data qualified by a four-phase request and acknowledge
 whose levels pass ``sync2`` wrappers. The hold and snapshot registers are the

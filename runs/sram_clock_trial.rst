@@ -39,8 +39,24 @@ to 523 ps with a mean of 484 ps.
      - 401 to 679 after 20 moves (no convergence)
      - 27 to 30
 
-The second way is in the flow (``flow/sram_clock.tcl``). It leaves the SRAMs 40 to 75 ps after the
-mean, about as late as the macro tree did, but without the delay chain and with clean slews. The
-third did not converge because the placement estimate of a net changes a great deal when a buffer
-far from its other pins is added, so the offsets kept moving. An earlier SRAM clock would help the
-SRAM read paths, which bind. That needs a branch of the tree of its own and is left open.
+The second way went into the first run of commit 3204021. It left the SRAMs 40 to 75 ps after the
+mean, about as late as the macro tree had, and after global route the coefficient read into
+``sel_s6_a_sum`` missed setup by 92 ps, with ``u_cf1`` clocked at 535 ps against 421 ps at the lane
+registers. The late SRAMs also needed most of the 12,226 hold buffers at their inputs. The third
+way did not converge, because the placement estimate of a net changes a great deal when a buffer far
+from its other pins is added, so the offsets kept moving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins after the build (commit 32aaa0f)
+     - SRAM arrival (ps)
+     - SRAM clock slew (ps)
+   * - a buffer at a tree driver chosen by arrival, a second beside the pin, two corrections
+     - 424 to 456 (target 444)
+     - 26 to 28
+
+With the first buffer at the driver of the chosen net, that net only sees a short stub, so the
+offset from the net to the SRAM pin stays near 70 ps and two corrections land every SRAM within
+20 ps of the target. The registers stay at 169 to 533 ps (mean 480 ps), and the worst clock slew at
+a register falls from 75 to 52 ps. This way is in the flow (``flow/sram_clock.tcl``).
