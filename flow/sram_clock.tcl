@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set advance_ps 40
 set feed_delay_ps 70
-set nets_per_feed 2
+set ::nets_per_feed 2
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 proc average { values } {
@@ -61,7 +61,6 @@ proc pin_arrival { iterm } {
 
 # Tree net with the arrival nearest to the wanted one, used by fewer than nets_per_feed feeds
 proc nearest_net { candidates wanted feeds } {
-  global nets_per_feed
   set best {}
   foreach candidate $candidates {
     lassign $candidate net arrival
@@ -71,7 +70,7 @@ proc nearest_net { candidates wanted feeds } {
         incr used
       }
     }
-    if { $used >= $nets_per_feed } {
+    if { $used >= $::nets_per_feed } {
       continue
     }
     if { $best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted) } {
