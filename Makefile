@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff clean-flow
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow
 
 # MODEL AND BENCH
 cases:
@@ -90,6 +90,13 @@ check-fanout:
 check-stage-slack:
 	$(CHECK)/stage_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
-# Both parts run even when one fails, and the target fails if either does.
+# The power check writes the activity files that a planted fault of the sign-off command reads, so
+# it runs first. The other own checks and the sign-off command then run side by side. Each part runs
+# to its end even when another fails, and the target fails if any does.
 signoff: finish
-	status=0; $(MAKE) -k own-checks || status=1; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; exit $$status
+	status=0; $(MAKE) check-power || status=1; \
+	$(MAKE) -k -j2 $(filter-out check-power,$(OWN_CHECKS)) signoff-command || status=1; \
+	exit $$status
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
