@@ -91,11 +91,11 @@ check-stage-slack:
 	$(CHECK)/stage_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 # The power check writes the activity files that a planted fault of the sign-off command reads, so
-# it runs first. The other own checks and the sign-off command then run side by side. Each part runs
+# it runs first. The sign-off command, the longest part, then starts beside the other own checks. Each part runs
 # to its end even when another fails, and the target fails if any does.
 signoff: finish
 	status=0; $(MAKE) check-power || status=1; \
-	$(MAKE) -k -j2 $(filter-out check-power,$(OWN_CHECKS)) signoff-command || status=1; \
+	$(MAKE) -k -j2 signoff-command $(filter-out check-power,$(OWN_CHECKS)) || status=1; \
 	exit $$status
 
 signoff-command:
