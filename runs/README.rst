@@ -78,3 +78,33 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - not recorded
      - this table (``.ci/run`` passed in 22 minutes on eight threads)
+   * - second pass, first clock tree (stopped in detailed route)
+     - 3204021 (RTL of 5cfd382)
+     - global route
+     - -92.7 (flow, global route)
+     - -4.57 (flow)
+     - +20.0 (flow, after 12,226 hold buffers)
+     - 0
+     - not run
+     - not recorded
+     - second_pass_first_tree.rst
+   * - CI rehearsal, clean clone
+     - a1a1330 (RTL of 5cfd382)
+     - detailed placement
+     - +4.5
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 15,071
+     - this table (``.ci/run`` passed in 26 minutes on six threads, beside a flow run)
+   * - second pass
+     - 4b5234c (RTL of 5cfd382), sign-off steps of 004601d
+     - detailed route, GDS, sign-off
+     - -6.2 (sign-off, func SS)
+     - -0.019 (sign-off, func SS)
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 judged (deck on 62 of 308 windows)
+     - 15,930 (cells, taps and SRAMs)
+     - second_pass.rst
