@@ -60,8 +60,15 @@ Sign-off
 The sign-off command ran beside our own checks (29 minutes on seven threads). Its verdict was
 ``SIGNOFF FAIL``: besides the misses below, the open-items list still held the first pass's rows,
 and a row under which nothing fails is itself a failure, and ``record`` had no row in
-``runs/signoff.csv`` yet. The list was then replaced and the command run again with ``--record``
-on the same layout (below).
+``runs/signoff.csv`` yet. The list was then replaced (commit d70c6cf) and the command run again
+with ``--record`` on the same layout, fourteen threads, 16 minutes::
+
+    SIGNOFF OPEN sus_node (not signed off): 25 passed; open: rtl, slack, clocks; not applicable:
+    lock, frozen, antenna, rebuilt, levels, record
+
+``record`` wrote its 18 figures to ``runs/signoff.csv`` in that run and compared nothing. ``lock``
+was not applicable there only because the clone has no locked copy beside it. The groups of the
+two runs agree; the table gives them.
 
 .. list-table::
    :header-rows: 1
