@@ -622,12 +622,39 @@ macros over the core after synthesis and scan.
 
 Two rows of 42 um macros leave a 24 um band between them where they overlap,
 and the north and south rows fill about 87 um and 80 um of the 173 um width.
-The trial synthesis sets the final figure, and the outline is fixed at RTL
-freeze. The trial netlist has about 69,000 placed cells, well above the first
-estimate, because the selection unit alone maps to about 33,000 cells. Sized by
-the flow for 54% starting utilization it gives a die of 215.946 x 133.920 um
-(aspect 1.61) at 54.2% (run record of the trial placement). The final outline
-is given in the README's table of results.
+The trial netlist has about 69,000 placed cells, well above the first estimate,
+because the selection unit alone maps to about 33,000 cells, so the frozen
+netlist sets the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - standard cells of the frozen netlist, flops at their scan twin's size
+     - 9,719.1 um2
+   * - ten SRAMs
+     - 4,915.7 um2
+   * - core at 54%
+     - 27,101 um2
+   * - core height, nearest multiple of 2.16 um (8 rows, 45 M4 tracks) to
+       sqrt(27,101 / 1.6) = 130.1 um
+     - 129.600 um
+   * - core width, 27,101 / 129.6 held within 0.8% of 1.6:1 and put on the
+       0.054 um site grid
+     - 209.034 um
+   * - margins, 2.16 um north and south and 1.6 x 2.16 = 3.456 um east and
+       west
+     - core 3.456 2.160 212.490 131.760 um
+   * - die
+     - 215.946 x 133.920 um (28,919.5 um2, aspect 1.6125)
+
+The core height is a multiple of 2.16 um so that an SRAM flush with the north
+edge has its M4 pins on track like one flush with the south edge. The starting
+utilization is then 54.02%. The outline is fixed from RTL freeze on: the flow
+takes the die and core as given (``flow/floorplan.mk``), and the floorplan check
+fails on any other outline, so a later RTL or ECO change cannot move it.
 
 
 Lane count

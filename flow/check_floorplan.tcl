@@ -38,10 +38,11 @@ if { [catch {
   judge [expr { abs($starting - $::env(FLOORPLAN_UTILIZATION)) <= 1.5 }] \
     [format "starting utilization %.2f%% (target %s%%, cells after the scan swap and SRAMs)" \
     $starting $::env(FLOORPLAN_UTILIZATION)]
-  set aspect [expr { double([$die dx]) / [$die dy] }]
-  judge [expr { abs($aspect / $::env(FLOORPLAN_ASPECT) - 1) <= 0.01 }] \
-    [format "die %.3f x %.3f um, aspect %.4f (target %s, long west to east)" \
-    [microns $block [$die dx]] [microns $block [$die dy]] $aspect $::env(FLOORPLAN_ASPECT)]
+  set outline [format "die %.3f x %.3f um, core %.3f %.3f %.3f %.3f um" \
+    [microns $block [$die dx]] [microns $block [$die dy]] \
+    [microns $block [$core xMin]] [microns $block [$core yMin]] [microns $block [$core xMax]] [microns $block [$core yMax]]]
+  judge [expr { $outline eq "die 215.946 x 133.920 um, core 3.456 2.160 212.490 131.760 um" }] \
+    "$outline (fixed outline: die 215.946 x 133.920 um, core 3.456 2.160 212.490 131.760 um)"
   set placed 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,7 +1,8 @@
 # DIE
+# Fixed at RTL freeze: the frozen netlist at 54% starting utilization and 1.6:1 (specification, Die size).
+export DIE_AREA = 0 0 215.946 133.920
+export CORE_AREA = 3.456 2.160 212.490 131.760
 export FLOORPLAN_UTILIZATION = 54
-export FLOORPLAN_ASPECT = 1.6
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
 
 # SCAN FLOPS
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -2,8 +2,8 @@
 module sel_argmax (
   input  logic              clk,
   input  logic [31:0][15:0] keys,
-  output logic [15:0]       max_key,
-  output logic [4:0]        max_index
+  output logic [15:0]       sel_s3_max_key,
+  output logic [4:0]        sel_s3_max_index
 );
 
   // Stage table
@@ -95,7 +95,7 @@ module sel_argmax (
     end
   end
 
-  assign max_key = sel_s3_key;
-  assign max_index = sel_s3_index;
+  assign sel_s3_max_key = sel_s3_key;
+  assign sel_s3_max_index = sel_s3_index;
 
 endmodule

@@ -34,10 +34,10 @@ module sel_lane (
   output logic [1:0]        start_bank,
 
   // e = sat16(rnd(acc, 14)) of a finished candidate
-  output logic              e_valid,
-  output logic [4:0]        e_user,
-  output logic [15:0]       e_i,
-  output logic [15:0]       e_q,
+  output logic              sel_s10_e_valid,
+  output logic [4:0]        sel_s10_e_user,
+  output logic [15:0]       sel_s10_e_i,
+  output logic [15:0]       sel_s10_e_q,
 
   // coefficient L(k,t) back from the scale pipeline
   input  logic              coef_valid,
@@ -125,8 +125,6 @@ module sel_lane (
 
   logic               sel_s10_valid;
   logic [4:0]         sel_s10_user;
-  logic signed [15:0] sel_s10_e_i;
-  logic signed [15:0] sel_s10_e_q;
 
   // WRITE QUEUE
   logic               queue_valid;
@@ -551,10 +549,8 @@ module sel_lane (
   end
 
   always_comb begin
-    e_valid = sel_s10_valid;
-    e_user = sel_s10_user;
-    e_i = sel_s10_e_i;
-    e_q = sel_s10_e_q;
+    sel_s10_e_valid = sel_s10_valid;
+    sel_s10_e_user = sel_s10_user;
   end
 
   // WRITE QUEUE

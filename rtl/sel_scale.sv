@@ -4,10 +4,10 @@ module sel_scale (
   input  logic              sel_rst,
 
   // e of finished candidates from lane 0 and lane 1
-  input  logic [1:0]        e_valid,
-  input  logic [1:0][4:0]   e_user,
-  input  logic [1:0][15:0]  e_i,
-  input  logic [1:0][15:0]  e_q,
+  input  logic [1:0]        sel_s10_e_valid,
+  input  logic [1:0][4:0]   sel_s10_e_user,
+  input  logic [1:0][15:0]  sel_s10_e_i,
+  input  logic [1:0][15:0]  sel_s10_e_q,
 
   // Gram reads of the lanes in this cycle
   input  logic [1:0]        lane_gram_req,
@@ -30,10 +30,10 @@ module sel_scale (
   output logic [31:0]       coef_data,
 
   // norm update, written by the unit at the end of this cycle
-  output logic              update_valid,
-  output logic [4:0]        update_user,
-  output logic [14:0]       update_norm,
-  output logic              update_drop,
+  output logic              sel_s18_update_valid,
+  output logic [4:0]        sel_s18_update_user,
+  output logic [14:0]       sel_s18_update_norm,
+  output logic              sel_s18_update_drop,
 
   output logic              idle
 );
@@ -114,8 +114,8 @@ module sel_scale (
     sel_queue sel_s11_queue (
       .clk        (clk),
       .sel_rst    (sel_rst),
-      .push       (e_valid[l]),
-      .push_data  ({e_user[l], e_i[l], e_q[l]}),
+      .push       (sel_s10_e_valid[l]),
+      .push_data  ({sel_s10_e_user[l], sel_s10_e_i[l], sel_s10_e_q[l]}),
       .pop        (pop[l]),
       .head_valid (head_valid[l]),
       .head_data  (head_data[l])
@@ -380,10 +380,10 @@ module sel_scale (
   end
 
   always_comb begin
-    update_valid = sel_s18_valid;
-    update_user = sel_s18_user;
-    update_norm = sel_s18_norm;
-    update_drop = sel_s18_drop;
+    sel_s18_update_valid = sel_s18_valid;
+    sel_s18_update_user = sel_s18_user;
+    sel_s18_update_norm = sel_s18_norm;
+    sel_s18_update_drop = sel_s18_drop;
     idle = (head_valid == 2'b00) && !sel_s12_valid && !sel_s13_valid && !sel_s14_valid && !sel_s15_valid
         && !sel_s16_valid && !sel_s16_final && !sel_s17_valid && !sel_s18_valid;
   end

@@ -401,8 +401,8 @@ module sel_unit (
   sel_argmax u_argmax (
     .clk       (clk),
     .keys      (keys),
-    .max_key   (sel_s3_max_key),
-    .max_index (sel_s3_max_index)
+    .sel_s3_max_key   (sel_s3_max_key),
+    .sel_s3_max_index (sel_s3_max_index)
   );
 
   // RECIPROCAL SQUARE ROOT
@@ -451,10 +451,10 @@ module sel_unit (
       .gs_req_addr  (lane_gs_req_addr[l]),
       .start_pending (lane_start_pending[l]),
       .start_bank   (lane_start_bank[l]),
-      .e_valid      (sel_s10_e_valid[l]),
-      .e_user       (sel_s10_e_user[l]),
-      .e_i          (sel_s10_e_i[l]),
-      .e_q          (sel_s10_e_q[l]),
+      .sel_s10_e_valid      (sel_s10_e_valid[l]),
+      .sel_s10_e_user       (sel_s10_e_user[l]),
+      .sel_s10_e_i          (sel_s10_e_i[l]),
+      .sel_s10_e_q          (sel_s10_e_q[l]),
       .coef_valid   (coef_valid[l]),
       .coef_user    (coef_user),
       .coef_data    (coef_data),
@@ -467,10 +467,10 @@ module sel_unit (
   sel_scale u_scale (
     .clk          (clk),
     .sel_rst      (sel_rst),
-    .e_valid      (sel_s10_e_valid),
-    .e_user       (sel_s10_e_user),
-    .e_i          (sel_s10_e_i),
-    .e_q          (sel_s10_e_q),
+    .sel_s10_e_valid      (sel_s10_e_valid),
+    .sel_s10_e_user       (sel_s10_e_user),
+    .sel_s10_e_i          (sel_s10_e_i),
+    .sel_s10_e_q          (sel_s10_e_q),
     .lane_gram_req  (lane_gs_req),
     .lane_gram_bank (lane_gs_req_bank),
     .root         (root),
@@ -484,10 +484,10 @@ module sel_unit (
     .coef_valid   (coef_valid),
     .coef_user    (coef_user),
     .coef_data    (coef_data),
-    .update_valid (sel_s18_update_valid),
-    .update_user  (sel_s18_update_user),
-    .update_norm  (sel_s18_update_norm),
-    .update_drop  (sel_s18_update_drop),
+    .sel_s18_update_valid (sel_s18_update_valid),
+    .sel_s18_update_user  (sel_s18_update_user),
+    .sel_s18_update_norm  (sel_s18_update_norm),
+    .sel_s18_update_drop  (sel_s18_update_drop),
     .idle         (scale_idle)
   );
 

@@ -105,3 +105,11 @@ max = 5
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 20
+
+# OUTLINE
+# Fixed at RTL freeze: 1.6:1 at 54% starting utilization of the frozen netlist
+# (die 215.946 x 133.920 um, core 209.034 x 129.600 um).
+[[goal]]
+figure = "die_area_um2"
+min = 28919
+max = 28920
