@@ -1,7 +1,11 @@
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# Gated groups spread along rows, so some leaf clusters span 50 to 77 um whatever the cluster
+# diameter. With BUFx8 and BUFx4f branches and no buffer spacing, 31 clock pins were over 60 ps at SS
+# after placement. Only the two strongest buffers and a buffer every 25 um keep every pin under it.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 25
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 
