@@ -154,6 +154,23 @@ if { [catch {
   judge [expr { abs([$clock_box xCenter] - $middle) <= 48 }] \
     [format "clk at x = %.3f um, middle of the south edge %.3f um" [microns $block [$clock_box xCenter]] [microns $block $middle]]
 
+  # Adjacent nodes abut west to east, so every chain_in pin lies at the height of its chain_out partner.
+  set unpaired {}
+  set pairs 0
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^chain_in_(.*)$} [$bterm getName] -> field] } {
+      continue
+    }
+    set partner [$block findBTerm "chain_out_$field"]
+    set west_box [[lindex [$bterm getBPins] 0] getBBox]
+    if { $partner == "NULL" || [$west_box yMin] != [[[lindex [$partner getBPins] 0] getBBox] yMin] } {
+      lappend unpaired [$bterm getName]
+    }
+    incr pairs
+  }
+  judge [expr { $pairs == 51 && [llength $unpaired] == 0 }] \
+    "$pairs chain_in pins level with their chain_out partners [lrange $unpaired 0 9]"
+
   # SCAN
   # Chains and enables are traced through the buffers that placement adds.
   proc through_buffers { net } {
