@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] kit.tcl]
 
+set table_path [take_option -table]
 if {[llength $argv] != 1} {
-  error "usage: fanout.tcl ODB_OR_NETLIST"
+  error "usage: fanout.tcl ODB_OR_NETLIST \[-table FILE\]"
 }
 set limit 32
 set reported 10
@@ -140,5 +141,26 @@ figure fanout_over_limit $over
 set failures {}
 if {$over} {
   lappend failures "$over registers drive more than $limit sinks, worst [lindex $results 0 1] with [lindex $results 0 0]"
+}
+
+# TABLE FILE
+# Every counted register, then the excluded ones with the reason.
+if {$table_path ne ""} {
+  set lines [list "design: [lindex $argv 0]" "registers: [llength $results]" "limit: $limit" \
+    "over_limit: $over" "excluded: [dict size $excluded]" "verdict: [verdict $failures]" ""]
+  lappend lines [format "%-7s %-22s %s" sinks cell register]
+  foreach entry $results {
+    lassign $entry count name cell
+    lappend lines [format "%-7d %-22s %s" $count $cell $name]
+  }
+  set held {}
+  dict for {inst reason} $excluded {
+    lappend held [list $reason [[$inst getMaster] getName] [$inst getName]]
+  }
+  lappend lines "" [format "%-12s %-22s %s" excluded cell register]
+  foreach entry [lsort -index 2 $held] {
+    lappend lines [format "%-12s %-22s %s" {*}$entry]
+  }
+  write_table $table_path $lines
 }
 finish_check $failures

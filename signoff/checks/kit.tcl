@@ -137,6 +137,36 @@ proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
+# OPTIONS
+# An option is taken out of argv with its value, so the positional arguments keep their places.
+proc take_option {option} {
+  global argv
+  set index [lsearch -exact $argv $option]
+  if {$index < 0} {
+    return ""
+  }
+  set value [lindex $argv [expr {$index + 1}]]
+  if {$value eq ""} {
+    error "$option needs a value"
+  }
+  set argv [lreplace $argv $index [expr {$index + 1}]]
+  return $value
+}
+
+# TABLE FILES
+proc write_table {path lines} {
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+}
+
+proc verdict {failures} {
+  if {[llength $failures]} {
+    return "fail: [join $failures {, }]"
+  }
+  return pass
+}
+
 # RESULT LINES
 proc figure {name value} {
   puts "FIGURE $name $value"

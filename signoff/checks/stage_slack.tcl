@@ -1,15 +1,18 @@
 source [file join [file dirname [info script]] kit.tcl]
 
+set table_path [take_option -table]
 if {[llength $argv] ni {1 2}} {
-  error "usage: stage_slack.tcl ODB_OR_NETLIST \[SPEF\]"
+  error "usage: stage_slack.tcl ODB_OR_NETLIST \[SPEF\] \[-table FILE\]"
 }
 lassign $argv design_path spef_path
 set spread_limit_ps 120.0
 
 load_design $design_path
 load_corners SS
-puts "parasitics: [load_parasitics $spef_path]"
-puts "clocks: [load_constraints constraints/func.sdc]"
+set parasitics [load_parasitics $spef_path]
+puts "parasitics: $parasitics"
+set clocks [load_constraints constraints/func.sdc]
+puts "clocks: $clocks"
 
 # STAGE ENDPOINTS
 # The D pin of every register named sel_s<stage>_, whatever unit it sits in.
@@ -37,10 +40,12 @@ foreach source [glob -nocomplain rtl/*.sv] {
 # WORST SLACK BY STAGE
 set failures {}
 set worst_by_stage {}
-puts [format "%-6s %-10s %-12s %s" stage endpoints slack_ps endpoint]
+set rows [list [format "%-6s %-10s %-12s %s" stage endpoints slack_ps endpoint]]
+puts [lindex $rows 0]
 for {set stage 1} {$stage <= $last} {incr stage} {
   if {![dict exists $stages $stage]} {
     lappend failures "stage $stage has no endpoint"
+    lappend rows [format "%-6d %-10d %-12s %s" $stage 0 - "(no register named sel_s${stage}_)"]
     continue
   }
   set worst ""
@@ -55,12 +60,14 @@ for {set stage 1} {$stage <= $last} {incr stage} {
       set worst_pin [get_full_name $pin]
     }
   }
+  set count [llength [dict get $stages $stage]]
   if {$worst eq ""} {
     lappend failures "stage $stage has no constrained endpoint"
+    lappend rows [format "%-6d %-10d %-12s %s" $stage $count - "(no constrained endpoint)"]
     continue
   }
-  set count [llength [dict get $stages $stage]]
-  puts [format "%-6d %-10d %-12.1f %s" $stage $count $worst $worst_pin]
+  lappend rows [format "%-6d %-10d %-12.1f %s" $stage $count $worst $worst_pin]
+  puts [lindex $rows end]
   figure stage_slack_s${stage}_ps [format %.1f $worst]
   lappend worst_by_stage $worst
 }
@@ -73,5 +80,16 @@ if {[llength $worst_by_stage]} {
   if {$spread > $spread_limit_ps} {
     lappend failures [format "the stage slacks spread over %.1f ps, more than %.0f ps" $spread $spread_limit_ps]
   }
+}
+
+# TABLE FILE
+if {$table_path ne ""} {
+  set lines [list "design: $design_path" "parasitics: $parasitics $spef_path" "corner: SS" \
+    "mode: func" "clocks: $clocks"]
+  if {[llength $worst_by_stage]} {
+    lappend lines [format "spread_ps: %.1f" $spread] [format "spread_limit_ps: %.0f" $spread_limit_ps]
+  }
+  lappend lines "verdict: [verdict $failures]" "" {*}$rows
+  write_table $table_path $lines
 }
 finish_check $failures
