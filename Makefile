@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports
 
 # MODEL AND BENCH
 cases:
@@ -100,3 +100,32 @@ signoff: finish
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+# REPORTS
+# Stage slack, fanout and power of the final layout for the hand-off.
+FINAL ?= $(WORK_HOME)/results/asap7/sus_node/eco
+REPORTS = build/reports
+ACTIVITY = build/checks/power
+REPORT_THREADS ?= 2
+REPORT_RUN ?= final layout
+REPORT_TCL = CHECK_THREADS=$(REPORT_THREADS) signoff/checks/run_tcl.sh openroad signoff/checks
+
+# A check that misses its limit still writes its table, so only a missing table stops the target.
+report_table = $(1) -table $(REPORTS)/$(2).txt > $(REPORTS)/$(2).log 2>&1 \
+	|| test -s $(REPORTS)/$(2).txt || { tail -n 5 $(REPORTS)/$(2).log; exit 1; }
+
+reports: $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd
+	rm -rf $(REPORTS)
+	mkdir -p $(REPORTS)
+	$(call report_table,$(REPORT_TCL)/stage_slack.tcl $(FINAL)/6_final.odb $(FINAL)/6_final.spef,stage_slack)
+	$(call report_table,$(REPORT_TCL)/fanout.tcl $(FINAL)/6_final.odb,fanout)
+	$(call report_table,$(REPORT_TCL)/power_report.tcl $(FINAL)/6_final.odb $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd \
+	  $(FINAL)/6_final.spef TT,power_TT)
+	$(call report_table,$(REPORT_TCL)/power_report.tcl $(FINAL)/6_final.odb $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd \
+	  $(FINAL)/6_final.spef SS,power_SS)
+	runs/reports_excerpt.py $(REPORTS) --run '$(REPORT_RUN)' --out runs/reports_excerpt.rst
+
+# The activity files of make check-power are used when present, and the power report fails when they
+# annotate less than 95% of the final layout's pins. Without them the workload is traced on the final netlist.
+$(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd &:
+	signoff/checks/power_trace.py $(FINAL)/6_final.odb --build $(ACTIVITY) --threads $(REPORT_THREADS)
