@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports pin-map
 
 # MODEL AND BENCH
 cases:
@@ -102,7 +102,8 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 # REPORTS
-# Stage slack, fanout and power of the final layout for the hand-off.
+# Stage slack, fanout and power of the final layout for the hand-off, and the pin map of the
+# integration notes.
 FINAL ?= $(WORK_HOME)/results/asap7/sus_node/eco
 REPORTS = build/reports
 ACTIVITY = build/checks/power
@@ -129,3 +130,7 @@ reports: $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd
 # annotate less than 95% of the final layout's pins. Without them the workload is traced on the final netlist.
 $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd &:
 	signoff/checks/power_trace.py $(FINAL)/6_final.odb --build $(ACTIVITY) --threads $(REPORT_THREADS)
+
+pin-map:
+	ODB=$(FINAL)/6_final.odb DOC=doc/integration.rst \
+	openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit flow/pin_map.tcl
