@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports pin-map
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports pin-map floorplan-picture
 
 # MODEL AND BENCH
 cases:
@@ -102,8 +102,8 @@ signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 # REPORTS
-# Stage slack, fanout and power of the final layout for the hand-off, and the pin map of the
-# integration notes.
+# Stage slack, fanout and power of the final layout for the hand-off, the pin map of the integration
+# notes and the floorplan picture.
 FINAL ?= $(WORK_HOME)/results/asap7/sus_node/eco
 REPORTS = build/reports
 ACTIVITY = build/checks/power
@@ -134,3 +134,8 @@ $(ACTIVITY)/steady.vcd $(ACTIVITY)/idle.vcd &:
 pin-map:
 	ODB=$(FINAL)/6_final.odb DOC=doc/integration.rst \
 	openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit flow/pin_map.tcl
+
+PICTURE_ODB ?= $(FINAL)/6_final.odb
+floorplan-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=runs/floorplan.png \
+	openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit flow/floorplan_picture.tcl
