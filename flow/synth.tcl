@@ -12,6 +12,13 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 
+# MEMORIES
+# Register arrays (FIFO slots, queue words) are mapped to flops before the generic run, and their
+# output registers stay out of the read ports, so every word and head register keeps its RTL name.
+yosys proc
+memory -nordff
+opt_clean
+
 # GENERIC SYNTHESIS
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
