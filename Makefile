@@ -100,3 +100,63 @@ signoff: finish
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+# VIEWS
+# The views that chip integration takes from the block, written from the final layout in FINAL. The
+# LEF and the two Liberty files are also committed in views/.
+FINAL ?= $(WORK_HOME)/results/asap7/sus_node/eco
+VIEWS = build/views
+VIEW_TOOL = FLOW_HOME=$(FLOW_HOME) FINAL=$(FINAL) openroad -no_init -no_splash -threads 3 -exit
+VIEW_CHECK = CHECK_THREADS=3 signoff/checks/run_tcl.sh
+VIEW_FILES = $(VIEWS)/sus_node.gds $(VIEWS)/sus_node.lef \
+	$(VIEWS)/sus_node_synth.v $(VIEWS)/sus_node_final.v $(VIEWS)/sus_node_final_pg.v \
+	$(foreach corner,SS FF,$(VIEWS)/sus_node_$(corner).spef $(VIEWS)/sus_node_$(corner).lib) \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/sus_node_$(mode)_$(corner).sdc))
+LIBERTY_INPUTS = constraints/func.sdc constraints/common.sdc flow/views_liberty.tcl signoff/checks/kit.tcl
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/sus_node.gds: $(FINAL)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sus_node.lef: $(FINAL)/6_final.odb flow/views_lef.tcl
+	mkdir -p $(VIEWS)
+	LEF=$@ $(VIEW_TOOL) flow/views_lef.tcl
+
+$(VIEWS)/sus_node_synth.v: $(RESULTS)/1_2_yosys.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sus_node_final.v $(VIEWS)/sus_node_final_pg.v &: $(FINAL)/6_final.odb flow/views_netlist.tcl
+	mkdir -p $(VIEWS)
+	NETLIST=$(VIEWS)/sus_node_final.v PG_NETLIST=$(VIEWS)/sus_node_final_pg.v $(VIEW_TOOL) flow/views_netlist.tcl
+
+$(VIEWS)/sus_node_%.spef: $(FINAL)/6_final.odb flow/views_spef.tcl
+	mkdir -p $(VIEWS)
+	CORNER=$* SPEF=$@ $(VIEW_TOOL) flow/views_spef.tcl
+
+$(VIEWS)/sus_node_%.lib: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb $(LIBERTY_INPUTS)
+	CORNER=$* SPEF=$< LIBERTY=$@ $(VIEW_TOOL) flow/views_liberty.tcl
+
+$(VIEWS)/sus_node_func_%.sdc: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/func.sdc constraints/common.sdc flow/views_sdc.tcl
+	MODE=func CORNER=$* SPEF=$< SDC=$@ $(VIEW_TOOL) flow/views_sdc.tcl
+
+$(VIEWS)/sus_node_shift_%.sdc: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/shift.sdc constraints/common.sdc flow/views_sdc.tcl
+	MODE=shift CORNER=$* SPEF=$< SDC=$@ $(VIEW_TOOL) flow/views_sdc.tcl
+
+# Each Liberty file is read back into a harness driven at the budgets of func.sdc, and its port
+# slacks are held to the flat timing of the final layout at the same corner.
+check-views: views
+	mkdir -p build/checks/views
+	for corner in SS FF; do \
+	  $(VIEW_CHECK) openroad signoff/checks/port_slacks.tcl $(FINAL)/6_final.odb \
+	    $(VIEWS)/sus_node_$$corner.spef $$corner build/checks/views/port_slacks_$$corner.tsv || exit 1; \
+	  $(VIEW_CHECK) sta signoff/checks/liberty_harness.tcl $(VIEWS)/sus_node_$$corner.lib \
+	    build/checks/views/port_slacks_$$corner.tsv || exit 1; \
+	done
+
+# Sign-off holds the committed views to the ones just built.
+signoff-command: views
