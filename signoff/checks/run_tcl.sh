@@ -25,4 +25,4 @@ trap 'rm -f "$command"' EXIT
   printf 'exit 0\n'
 } > "$command"
 
-"$tool" -no_init -no_splash -threads 4 -exit "$command"
+"$tool" -no_init -no_splash -threads "${CHECK_THREADS:-4}" -exit "$command"
