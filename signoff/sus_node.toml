@@ -62,6 +62,16 @@ from = ["u_ring.u_count_cdc.snapshot_q"]
 to = ["u_ring.u_count_cdc.counter_shadow"]
 reason = "the counter snapshot is loaded before the acknowledge rises and copied on ring_clk only once the synchronized acknowledge is high"
 
+# HAND-OFF VIEWS
+# make views writes them from the final layout, and the copies committed in views/ must match.
+[[rebuilt]]
+committed = "views/sus_node.lef"
+built = "build/views/sus_node.lef"
+
+[[rebuilt]]
+committed = "views/sus_node_*.lib"
+built = "build/views/sus_node_*.lib"
+
 # OWN CHECKS
 # Each own check is seen to fail once on a damaged copy of its input.
 [[fault]]
