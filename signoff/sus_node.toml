@@ -128,3 +128,10 @@ build = "sh tests/faults/idle_as_full_load.sh build/checks/power"
 command = "signoff/checks/run_tcl.sh openroad signoff/checks/power_idle.tcl build/flow/results/asap7/sus_node/base/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd build/flow/results/asap7/sus_node/base/6_final.spef"
 says = "of full load, more than 15%"
 needs = ["build/flow/results/asap7/sus_node/base/6_final.odb", "build/flow/results/asap7/sus_node/base/6_final.spef", "build/checks/power/steady.vcd", "build/checks/power/idle.vcd"]
+
+[[fault]]
+name = "own_liberty_harness"
+build = "tclsh tests/faults/shift_liberty_arc.tcl build/views/sus_node_SS.lib"
+command = "env CHECK_THREADS=3 signoff/checks/run_tcl.sh sta signoff/checks/liberty_harness.tcl build/views/sus_node_SS.lib build/checks/views/port_slacks_SS.tsv"
+says = "chain_in_valid setup differs from flat timing by"
+needs = ["build/views/sus_node_SS.lib", "build/checks/views/port_slacks_SS.tsv"]
