@@ -149,14 +149,17 @@ $(VIEWS)/sus_node_shift_%.sdc: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb con
 
 # Each Liberty file is read back into a harness driven at the budgets of func.sdc, and its port
 # slacks are held to the flat timing of the final layout at the same corner.
-check-views: views
-	mkdir -p build/checks/views
-	for corner in SS FF; do \
-	  $(VIEW_CHECK) openroad signoff/checks/port_slacks.tcl $(FINAL)/6_final.odb \
-	    $(VIEWS)/sus_node_$$corner.spef $$corner build/checks/views/port_slacks_$$corner.tsv || exit 1; \
-	  $(VIEW_CHECK) sta signoff/checks/liberty_harness.tcl $(VIEWS)/sus_node_$$corner.lib \
-	    build/checks/views/port_slacks_$$corner.tsv || exit 1; \
-	done
+PORT_SLACKS = build/checks/views/port_slacks
 
-# Sign-off holds the committed views to the ones just built.
-signoff-command: views
+$(PORT_SLACKS)_%.tsv: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/func.sdc constraints/common.sdc signoff/checks/port_slacks.tcl
+	mkdir -p $(dir $@)
+	$(VIEW_CHECK) openroad signoff/checks/port_slacks.tcl $(FINAL)/6_final.odb $< $* $@
+
+check-views: views $(PORT_SLACKS)_SS.tsv $(PORT_SLACKS)_FF.tsv
+	status=0; for corner in SS FF; do \
+	  $(VIEW_CHECK) sta signoff/checks/liberty_harness.tcl $(VIEWS)/sus_node_$$corner.lib $(PORT_SLACKS)_$$corner.tsv || status=1; \
+	done; exit $$status
+
+# Sign-off holds the committed views to the ones just built, and its fault of the harness reads the
+# flat table at SS.
+signoff-command: views $(PORT_SLACKS)_SS.tsv

@@ -17,8 +17,7 @@ proc ps {seconds} {
 
 # REFERENCE REGISTERS
 # The register that each clock's port budgets count from, with its late and early clock arrival.
-set table [open $table_path w]
-puts $table "corner\t$corner"
+set rows [list "corner\t$corner"]
 foreach clock {clk ring_clk} {
   set words [at_mean_arrival $clock]
   set at [lsearch $words -reference_pin]
@@ -29,7 +28,7 @@ foreach clock {clk ring_clk} {
   set vertex [lindex [$pin vertices] 0]
   set late [ps [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
   set early [ps [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]]
-  puts $table "reference\t$clock\t$late\t$early\t[get_full_name $pin]"
+  lappend rows "reference\t$clock\t$late\t$early\t[get_full_name $pin]"
 }
 
 # PORT SLACKS
@@ -56,15 +55,16 @@ foreach port [get_ports *] {
     if {$worst eq ""} {
       continue
     }
-    puts $table "slack\t$name\t$direction\t$side\t[ps [$worst slack]]\t[get_full_name [$worst pin]]"
+    lappend rows "slack\t$name\t$direction\t$side\t[ps [$worst slack]]\t[get_full_name [$worst pin]]"
     incr count
   }
 }
-close $table
 
 figure port_slacks_${corner} $count
-set failures {}
 if {$count == 0} {
-  lappend failures "no port has a budgeted path"
+  finish_check [list "no port has a budgeted path"]
 }
-finish_check $failures
+set table [open $table_path w]
+puts $table [join $rows \n]
+close $table
+finish_check {}
