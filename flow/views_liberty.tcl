@@ -35,10 +35,12 @@ set lines [split [read $file] \n]
 close $file
 
 # ARCS OF THE MODEL
-# {pin {type clock ...}} for every timing group that write_timing_model wrote.
+# {pin {type clock ...}} for every timing group that write_timing_model wrote. A clock-tree group has
+# no related pin and belongs to the clock of its own pin.
 set arcs {}
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set clock $pin
     continue
   }
   if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
