@@ -139,3 +139,65 @@ PICTURE_ODB ?= $(FINAL)/6_final.odb
 floorplan-picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=runs/floorplan.png \
 	openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit flow/floorplan_picture.tcl
+
+# VIEWS
+# The views that chip integration takes from the block, written from the final layout in FINAL. The
+# LEF and the two Liberty files are also committed in views/.
+VIEWS = build/views
+VIEW_TOOL = FLOW_HOME=$(FLOW_HOME) FINAL=$(FINAL) openroad -no_init -no_splash -threads 3 -exit
+VIEW_CHECK = CHECK_THREADS=3 signoff/checks/run_tcl.sh
+VIEW_FILES = $(VIEWS)/sus_node.gds $(VIEWS)/sus_node.lef \
+	$(VIEWS)/sus_node_synth.v $(VIEWS)/sus_node_final.v $(VIEWS)/sus_node_final_pg.v \
+	$(foreach corner,SS FF,$(VIEWS)/sus_node_$(corner).spef $(VIEWS)/sus_node_$(corner).lib) \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/sus_node_$(mode)_$(corner).sdc))
+LIBERTY_INPUTS = constraints/func.sdc constraints/common.sdc flow/views_liberty.tcl signoff/checks/kit.tcl
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/sus_node.gds: $(FINAL)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sus_node.lef: $(FINAL)/6_final.odb flow/views_lef.tcl
+	mkdir -p $(VIEWS)
+	LEF=$@ $(VIEW_TOOL) flow/views_lef.tcl
+
+$(VIEWS)/sus_node_synth.v: $(RESULTS)/1_2_yosys.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sus_node_final.v $(VIEWS)/sus_node_final_pg.v &: $(FINAL)/6_final.odb flow/views_netlist.tcl
+	mkdir -p $(VIEWS)
+	NETLIST=$(VIEWS)/sus_node_final.v PG_NETLIST=$(VIEWS)/sus_node_final_pg.v $(VIEW_TOOL) flow/views_netlist.tcl
+
+$(VIEWS)/sus_node_%.spef: $(FINAL)/6_final.odb flow/views_spef.tcl
+	mkdir -p $(VIEWS)
+	CORNER=$* SPEF=$@ $(VIEW_TOOL) flow/views_spef.tcl
+
+$(VIEWS)/sus_node_%.lib: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb $(LIBERTY_INPUTS)
+	CORNER=$* SPEF=$< LIBERTY=$@ $(VIEW_TOOL) flow/views_liberty.tcl
+
+$(VIEWS)/sus_node_func_%.sdc: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/func.sdc constraints/common.sdc flow/views_sdc.tcl
+	MODE=func CORNER=$* SPEF=$< SDC=$@ $(VIEW_TOOL) flow/views_sdc.tcl
+
+$(VIEWS)/sus_node_shift_%.sdc: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/shift.sdc constraints/common.sdc flow/views_sdc.tcl
+	MODE=shift CORNER=$* SPEF=$< SDC=$@ $(VIEW_TOOL) flow/views_sdc.tcl
+
+# Each Liberty file is read back into a harness driven at the budgets of func.sdc, and its port
+# slacks are held to the flat timing of the final layout at the same corner.
+PORT_SLACKS = build/checks/views/port_slacks
+
+$(PORT_SLACKS)_%.tsv: $(VIEWS)/sus_node_%.spef $(FINAL)/6_final.odb constraints/func.sdc constraints/common.sdc signoff/checks/port_slacks.tcl
+	mkdir -p $(dir $@)
+	$(VIEW_CHECK) openroad signoff/checks/port_slacks.tcl $(FINAL)/6_final.odb $< $* $@
+
+check-views: views $(PORT_SLACKS)_SS.tsv $(PORT_SLACKS)_FF.tsv
+	status=0; for corner in SS FF; do \
+	  $(VIEW_CHECK) sta signoff/checks/liberty_harness.tcl $(VIEWS)/sus_node_$$corner.lib $(PORT_SLACKS)_$$corner.tsv || status=1; \
+	done; exit $$status
+
+# Sign-off holds the committed views to the ones just built, and its fault of the harness reads the
+# flat table at SS.
+signoff-command: views $(PORT_SLACKS)_SS.tsv
