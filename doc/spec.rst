@@ -531,6 +531,23 @@ which bind, while the address and write paths and the SRAM input hold have
 room. Clock wires are estimated with M5's resistance, and the hold repair after
 the tree keeps a margin of 15 ps.
 
+The tree uses only BUFx16f and BUFx12f, with leaf clusters of at most 24 sinks
+and 40 um and a buffer at least every 25 um of tree wire. Registers behind one
+fine gate often lie along a row, so a leaf net can span 50 to 77 um whatever the
+cluster size, and the weaker buffers and longer stubs of the stock settings left
+31 clock pins over 60 ps at SS. The tree is built to these figures at SS, with
+placement parasitics:
+
+- every clock pin slew under 60 ps (the kit's limit, judged at TT),
+- the clk register arrivals within about 100 ps of each other (sigma about
+  13 ps), where the ungated and once-gated registers lie deepest and the
+  registers behind a coarse and a fine gate earliest,
+- every port register within 47 ps (5% of the period) of the mean arrival,
+  which the port budgets count from,
+- each SRAM 40 ps ahead of the mean register arrival.
+
+The run records give the measured figures of each layout.
+
 Both crossings are held data qualified by a four-phase request and acknowledge
 whose levels pass ``sync2`` wrappers. The hold and snapshot registers are the
 only multi-bit signals that cross.
