@@ -3,13 +3,15 @@ module sel_argmax (
   input  logic              clk,
   input  logic [31:0][15:0] keys,
   output logic [15:0]       sel_s3_max_key,
-  output logic [4:0]        sel_s3_max_index
+  output logic [4:0]        sel_s3_max_index,
+  output logic [31:0]       sel_s3_max_onehot,
+  output logic              sel_s3_stop       // no active key, or a zero norm at the maximum
 );
 
   // Stage table
   //   s1   32 keys to 8
   //   s2   8 keys to 2
-  //   s3   2 keys to 1
+  //   s3   2 keys to 1, and the index of the maximum also as a one-hot word
 
   logic [7:0][15:0] sel_s1_key;
   logic [7:0][4:0]  sel_s1_index;
@@ -17,6 +19,7 @@ module sel_argmax (
   logic [1:0][4:0]  sel_s2_index;
   logic [15:0]      sel_s3_key;
   logic [4:0]       sel_s3_index;
+  logic [31:0]      sel_s3_onehot;
 
   // Four keys in one step: all six pairs are compared at once. Entry j wins over a lower entry i
   // only when it is strictly larger, and over a higher one when it is at least as large.
@@ -85,17 +88,32 @@ module sel_argmax (
   end
 
   // 2 TO 1
+  logic [1:0] stop;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      logic [15:0] key;
+      key = sel_s2_key[g];
+      stop[g] = !key[15] || (key[14:0] == 15'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sel_s2_key[1] > sel_s2_key[0]) begin
       sel_s3_key <= sel_s2_key[1];
       sel_s3_index <= sel_s2_index[1];
+      sel_s3_onehot <= 32'd1 << sel_s2_index[1];
+      sel_s3_stop <= stop[1];
     end else begin
       sel_s3_key <= sel_s2_key[0];
       sel_s3_index <= sel_s2_index[0];
+      sel_s3_onehot <= 32'd1 << sel_s2_index[0];
+      sel_s3_stop <= stop[0];
     end
   end
 
   assign sel_s3_max_key = sel_s3_key;
   assign sel_s3_max_index = sel_s3_index;
+  assign sel_s3_max_onehot = sel_s3_onehot;
 
 endmodule

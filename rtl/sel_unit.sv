@@ -66,6 +66,7 @@ module sel_unit (
   state_t             sel_s4_state;
   logic [3:0]         sel_s4_count;
   logic [3:0]         sel_s4_round;         // t
+  logic               sel_s4_cap_reached;   // t == cap - 1, formed while settling
   logic [4:0]         sel_s4_pivot;         // p
   logic               sel_s4_pending_valid; // p of the previous round, not yet pushed
   logic [4:0]         sel_s4_pending_user;
@@ -110,9 +111,11 @@ module sel_unit (
   logic [7:0]         worst_held;
 
   // SUBUNIT SIGNALS
-  logic [31:0][15:0]  keys;
+  logic [31:0][15:0]  sel_s19_keys;      // the norm registers under their stage name
   logic [15:0]        sel_s3_max_key;
   logic [4:0]         sel_s3_max_index;
+  logic [31:0]        sel_s3_max_onehot;
+  logic               sel_s3_stop;
   logic               rsqrt_start;
   logic [14:0]        root;
   logic               root_ready;
@@ -172,13 +175,14 @@ module sel_unit (
   logic               push;
   logic [6:0]         push_data;
 
+  // The round does not change while settling, so the cap test is formed there.
   always_comb begin
-    stop = !sel_s3_max_key[15] || (sel_s3_max_key[14:0] == 15'd0);
+    stop = sel_s3_stop;
     space = ({1'b0, fifo_count} + {5'd0, sel_s4_push_valid}) < 6'd16;
-    pivot_onehot = 32'd1 << sel_s3_max_index;
+    pivot_onehot = sel_s3_max_onehot;
     remaining = sel_s19_active & ~pivot_onehot;
     remaining_rest = remaining & (remaining - 32'd1);
-    last_round = (sel_s4_round == sel_s0_cap_last) || (remaining == 32'd0);
+    last_round = sel_s4_cap_reached || (remaining == 32'd0);
     pivot_taken = (sel_s4_state == RESULT) && !stop && (!sel_s4_pending_valid || space);
     round_start = pivot_taken && !last_round;
     round_end = (sel_s4_state == ROUND) && (sel_s4_go_wait == 4'd0) && (lane_idle == 2'b11) && scale_idle;
@@ -238,6 +242,7 @@ module sel_unit (
       sel_s4_state <= IDLE;
       sel_s4_count <= 4'd0;
       sel_s4_round <= 4'd0;
+      sel_s4_cap_reached <= 1'b0;
       sel_s4_pivot <= 5'd0;
       sel_s4_pending_valid <= 1'b0;
       sel_s4_pending_user <= 5'd0;
@@ -273,6 +278,7 @@ module sel_unit (
           end
         end
         SETTLE: begin
+          sel_s4_cap_reached <= (sel_s4_round == sel_s0_cap_last);
           if (sel_s4_count == 4'd0) begin
             sel_s4_state <= RESULT;
           end else begin
@@ -382,7 +388,7 @@ module sel_unit (
       for (int k = 0; k < 32; k++) begin
         if (sel_s0_diag_data && (sel_s0_diag_data_row == k[4:2])) begin
           sel_s19_active[k] <= 1'b1;
-        end else if (pivot_taken && (sel_s3_max_index == k[4:0])) begin
+        end else if (pivot_taken && sel_s3_max_onehot[k]) begin
           sel_s19_active[k] <= 1'b0;
         end else if (sel_s18_update_valid && (sel_s18_update_user == k[4:0]) && sel_s18_update_drop) begin
           sel_s19_active[k] <= 1'b0;
@@ -392,17 +398,21 @@ module sel_unit (
   end
 
   // ARGMAX
+  // The norm of an inactive candidate is left in its key. Any active key is larger, and a maximum
+  // without the top bit stops the selection, so that norm never reaches a result.
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      keys[k] = sel_s19_active[k] ? {1'b1, sel_s19_norm[k]} : 16'd0;
+      sel_s19_keys[k] = {sel_s19_active[k], sel_s19_norm[k]};
     end
   end
 
   sel_argmax u_argmax (
     .clk       (clk),
-    .keys      (keys),
+    .keys      (sel_s19_keys),
     .sel_s3_max_key   (sel_s3_max_key),
-    .sel_s3_max_index (sel_s3_max_index)
+    .sel_s3_max_index (sel_s3_max_index),
+    .sel_s3_max_onehot (sel_s3_max_onehot),
+    .sel_s3_stop      (sel_s3_stop)
   );
 
   // RECIPROCAL SQUARE ROOT
