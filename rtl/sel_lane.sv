@@ -11,7 +11,7 @@ module sel_lane (
   input  logic              round_go,
   input  logic              own_bank,
   input  logic              gram_block,
-  input  logic [13:0][49:0] pivot_row,
+  input  logic [13:0][45:0] pivot_row,
 
   // store read data
   input  logic [63:0]       cf_rd,
@@ -52,9 +52,9 @@ module sel_lane (
 
   // Stage table
   //   s4   issue: candidate, read pointers, token
-  //   s5   coefficient read in flight
-  //   s6   operands L(k,s), L(p,s) and their sums
-  //   s7   three products as carry-save rows, Gram entry G(k,p)
+  //   s5   coefficient read in flight, pivot entry L(p,s) with c + d and c - d
+  //   s6   operands L(k,s), L(p,s), a + b to bit 10 with both upper parts
+  //   s7   upper part of a + b, three products as carry-save rows, Gram entry G(k,p)
   //   s8   accumulator in carry-save form
   //   s9   accumulator sum
   //   s10  e, rounded at bit 14 and saturated
@@ -75,7 +75,7 @@ module sel_lane (
   logic               sel_s4_last;
   logic               sel_s4_read;
   logic [4:0]         sel_s4_user;
-  logic [3:0]         sel_s4_s;
+  logic [3:0]         sel_s4_pivot_slot; // pivot-row entry of s, {s[3:1], s[0] xor p[0]}
   logic               sel_s4_bank;
 
   // PIPELINE REGISTERS
@@ -83,9 +83,11 @@ module sel_lane (
   logic               sel_s5_first;
   logic               sel_s5_last;
   logic               sel_s5_read;
-  logic [3:0]         sel_s5_s;
   logic               sel_s5_bank;
   logic [4:0]         sel_s5_user;
+  logic [15:0]        sel_s5_pivot_c;
+  logic [16:0]        sel_s5_pivot_sum;
+  logic [16:0]        sel_s5_pivot_difference;
 
   logic               sel_s6_valid;
   logic               sel_s6_first;
@@ -94,7 +96,9 @@ module sel_lane (
   logic signed [15:0] sel_s6_ai;
   logic signed [15:0] sel_s6_aq;
   logic signed [15:0] sel_s6_pi;
-  logic signed [16:0] sel_s6_a_sum;      // a + b
+  logic [11:0]        sel_s6_a_sum_low;  // a + b to bit 10, carry in bit 11
+  logic signed [5:0]  sel_s6_a_sum_high_0;  // bits 16 to 11 without that carry
+  logic signed [5:0]  sel_s6_a_sum_high_1;  // and with it
   logic signed [16:0] sel_s6_p_sum;      // c + d
   logic signed [16:0] sel_s6_p_diff;     // c - d
 
@@ -265,7 +269,7 @@ module sel_lane (
       sel_s4_last <= token_last;
       sel_s4_read <= do_read;
       sel_s4_user <= sel_s4_cur_user;
-      sel_s4_s <= s_pick;
+      sel_s4_pivot_slot <= {s_pick[3:1], need_odd ^ pivot_user[0]};
       sel_s4_bank <= own_bank;
     end
   end
@@ -285,9 +289,42 @@ module sel_lane (
       sel_s5_last <= sel_s4_last;
       sel_s5_read <= sel_s4_read;
       sel_s5_user <= sel_s4_user;
-      sel_s5_s <= sel_s4_s;
       sel_s5_bank <= sel_s4_bank;
     end
+  end
+
+  // PIVOT ENTRY
+  // The entry is selected one cycle ahead of the coefficient data. Pair j of the pivot row is
+  // written j + 3 cycles after the round starts. A lane loads its first candidate one cycle after
+  // the start and issues at most one token a cycle, so its first token of pair j reaches s4 no
+  // earlier than 2j + 3 cycles after the start.
+  // An entry of L(p,s) = c + jd holds {c - d, c + d} up to bit 11 with their carries, d[15:12]
+  // and c. The upper five bits of both sums are finished here from c[15:12] and d[15:12].
+  logic [45:0]        pivot_entry;
+  logic [12:0]        pivot_sum_low;
+  logic [12:0]        pivot_difference_low;
+  logic signed [4:0]  pivot_c_high;
+  logic signed [4:0]  pivot_d_high;
+  logic signed [4:0]  pivot_sum_high;
+  logic signed [4:0]  pivot_difference_high;
+
+  always_comb begin
+    pivot_entry = 46'd0;
+    for (int i = 0; i < 14; i++) begin
+      pivot_entry = pivot_entry | (pivot_row[i] & {46{sel_s4_pivot_slot == i[3:0]}});
+    end
+    pivot_difference_low = pivot_entry[45:33];
+    pivot_sum_low = pivot_entry[32:20];
+    pivot_d_high = 5'(signed'(pivot_entry[19:16]));
+    pivot_c_high = 5'(signed'(pivot_entry[15:12]));
+    pivot_sum_high = pivot_c_high + pivot_d_high + 5'(pivot_sum_low[12]);
+    pivot_difference_high = pivot_c_high + ~pivot_d_high + 5'(pivot_difference_low[12]);
+  end
+
+  always_ff @(posedge clk) begin
+    sel_s5_pivot_c <= pivot_entry[15:0];
+    sel_s5_pivot_sum <= {pivot_sum_high, pivot_sum_low[11:0]};
+    sel_s5_pivot_difference <= {pivot_difference_high, pivot_difference_low[11:0]};
   end
 
   // The Gram entry is read with the first token, so it arrives with the products.
@@ -299,18 +336,12 @@ module sel_lane (
   end
 
   // OPERANDS
-  // A pivot-row entry holds c, c + d and c - d of L(p,s) = c + jd.
   logic [31:0]        coefficient_word;
-  logic [49:0]        pivot_entry;
   logic signed [15:0] word_i;
   logic signed [15:0] word_q;
 
   always_comb begin
     coefficient_word = sel_s5_bank ? cf_rd[63:32] : cf_rd[31:0];
-    pivot_entry = 50'd0;
-    for (int s = 0; s < 14; s++) begin
-      pivot_entry = pivot_entry | (pivot_row[s] & {50{sel_s5_s == s[3:0]}});
-    end
     word_i = coefficient_word[15:0];
     word_q = coefficient_word[31:16];
   end
@@ -337,14 +368,18 @@ module sel_lane (
     if (sel_s5_valid && sel_s5_read) begin
       sel_s6_ai <= word_i;
       sel_s6_aq <= word_q;
-      sel_s6_a_sum <= 17'(word_i) + 17'(word_q);
-      sel_s6_pi <= pivot_entry[15:0];
-      sel_s6_p_sum <= pivot_entry[32:16];
-      sel_s6_p_diff <= pivot_entry[49:33];
+      sel_s6_a_sum_low <= {1'b0, word_i[10:0]} + {1'b0, word_q[10:0]};
+      sel_s6_a_sum_high_0 <= 6'(signed'(word_i[15:11])) + 6'(signed'(word_q[15:11]));
+      sel_s6_a_sum_high_1 <= 6'(signed'(word_i[15:11])) + 6'(signed'(word_q[15:11])) + 6'sd1;
+      sel_s6_pi <= sel_s5_pivot_c;
+      sel_s6_p_sum <= sel_s5_pivot_sum;
+      sel_s6_p_diff <= sel_s5_pivot_difference;
     end else begin
       sel_s6_ai <= 16'sd0;
       sel_s6_aq <= 16'sd0;
-      sel_s6_a_sum <= 17'sd0;
+      sel_s6_a_sum_low <= 12'd0;
+      sel_s6_a_sum_high_0 <= 6'sd0;
+      sel_s6_a_sum_high_1 <= 6'sd0;
       sel_s6_pi <= 16'sd0;
       sel_s6_p_sum <= 17'sd0;
       sel_s6_p_diff <= 17'sd0;
@@ -353,12 +388,17 @@ module sel_lane (
 
   // PRODUCTS
   // L(k,s) conj(L(p,s)) = (a + jb)(c - jd) with three products: ac + bd = m1 - m3, bc - ad = m1 - m2.
-  logic [2:0][36:0] product_sum;
-  logic [2:0][36:0] product_carry;
+  logic signed [16:0] a_sum;
+  logic [2:0][36:0]   product_sum;
+  logic [2:0][36:0]   product_carry;
+
+  always_comb begin
+    a_sum = {sel_s6_a_sum_low[11] ? sel_s6_a_sum_high_1 : sel_s6_a_sum_high_0, sel_s6_a_sum_low[10:0]};
+  end
 
   sel_multiply u_product_1 (
     .multiplicand (sel_s6_pi),
-    .multiplier   (sel_s6_a_sum),
+    .multiplier   (a_sum),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
     .sum_row      (product_sum[0]),

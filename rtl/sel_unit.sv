@@ -93,7 +93,7 @@ module sel_unit (
   logic               sel_s5_pivot_data;
   logic               sel_s5_pivot_pair;
   logic [2:0]         sel_s5_pivot_index;
-  logic [13:0][49:0]  sel_s6_pivot_row;  // {c - d, c + d, c} of L(p,s) = c + jd
+  logic [13:0][45:0]  sel_s6_pivot_row;  // entry 2j + b from bank b: c - d and c + d to bit 11 with carries, d[15:12], c
   logic [3:0]         sel_s6_gs_en;
   logic [3:0][7:0]    sel_s6_gs_addr;
 
@@ -557,26 +557,31 @@ module sel_unit (
     sel_s5_pivot_index <= sel_s4_pivot_index;
   end
 
-  // L(p,2j) sits in bank p mod 2 and L(p,2j+1) in the other bank, both at address 8p + j.
-  logic [1:0][49:0] pivot_entry;
+  // L(p,2j) sits in bank p mod 2 and L(p,2j+1) in the other bank, both at address 8p + j. The row
+  // keeps each word at 2j + bank, so no bank select follows the read, and the lanes index it by
+  // s xor p. Only the lower 12 bits of c + d and c - d are added here, with the carry out in bit
+  // 12, and the lanes finish the upper bits.
+  logic [1:0][45:0] pivot_entry;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic signed [15:0] real_part;
-      logic signed [15:0] imaginary_part;
+      logic [15:0] real_part;
+      logic [15:0] imaginary_part;
+      logic [12:0] sum_low;
+      logic [12:0] difference_low;
       real_part = cf_rd[32 * b +: 16];
       imaginary_part = cf_rd[32 * b + 16 +: 16];
-      pivot_entry[b] = {17'(real_part) - 17'(imaginary_part), 17'(real_part) + 17'(imaginary_part), real_part};
+      sum_low = {1'b0, real_part[11:0]} + {1'b0, imaginary_part[11:0]};
+      difference_low = {1'b0, real_part[11:0]} + {1'b0, ~imaginary_part[11:0]} + 13'd1;
+      pivot_entry[b] = {difference_low, sum_low, imaginary_part[15:12], real_part};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 14; s++) begin
-      if (sel_s5_pivot_data && (sel_s5_pivot_index == 3'(s / 2))) begin
-        if ((s % 2) == 0) begin
-          sel_s6_pivot_row[s] <= sel_s4_pivot[0] ? pivot_entry[1] : pivot_entry[0];
-        end else if (sel_s5_pivot_pair) begin
-          sel_s6_pivot_row[s] <= sel_s4_pivot[0] ? pivot_entry[0] : pivot_entry[1];
+    for (int j = 0; j < 7; j++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (sel_s5_pivot_data && (sel_s5_pivot_index == 3'(j)) && ((b[0] == sel_s4_pivot[0]) || sel_s5_pivot_pair)) begin
+          sel_s6_pivot_row[2 * j + b] <= pivot_entry[b];
         end
       end
     end
