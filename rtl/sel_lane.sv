@@ -54,8 +54,8 @@ module sel_lane (
   //   s4   issue: candidate, read pointers, token
   //   s5   coefficient read in flight, pivot entry L(p,s) with c + d and c - d
   //   s6   operands L(k,s), L(p,s), a + b to bit 10 with both upper parts
-  //   s7   upper part of a + b, three products as carry-save rows, Gram entry G(k,p)
-  //   s8   accumulator in carry-save form
+  //   s7   upper part of a + b, three products as three rows each, Gram entry G(k,p)
+  //   s8   accumulator in carry-save form, with the last compressor level of the products
   //   s9   accumulator sum
   //   s10  e, rounded at bit 14 and saturated
   //   s16  write queue of L(k,t)
@@ -106,12 +106,9 @@ module sel_lane (
   logic               sel_s7_first;
   logic               sel_s7_last;
   logic [4:0]         sel_s7_user;
-  logic [36:0]        sel_s7_m1_sum;     // c (a + b)
-  logic [36:0]        sel_s7_m1_carry;
-  logic [36:0]        sel_s7_m2_sum;     // a (c + d)
-  logic [36:0]        sel_s7_m2_carry;
-  logic [36:0]        sel_s7_m3_sum;     // b (c - d)
-  logic [36:0]        sel_s7_m3_carry;
+  logic [2:0][36:0]   sel_s7_m1;         // c (a + b)
+  logic [2:0][36:0]   sel_s7_m2;         // a (c + d)
+  logic [2:0][36:0]   sel_s7_m3;         // b (c - d)
   logic [15:0]        sel_s7_gram_i;
   logic [15:0]        sel_s7_gram_q;
 
@@ -389,8 +386,7 @@ module sel_lane (
   // PRODUCTS
   // L(k,s) conj(L(p,s)) = (a + jb)(c - jd) with three products: ac + bd = m1 - m3, bc - ad = m1 - m2.
   logic signed [16:0] a_sum;
-  logic [2:0][36:0]   product_sum;
-  logic [2:0][36:0]   product_carry;
+  logic [2:0][2:0][36:0] product_rows;
 
   always_comb begin
     a_sum = {sel_s6_a_sum_low[11] ? sel_s6_a_sum_high_1 : sel_s6_a_sum_high_0, sel_s6_a_sum_low[10:0]};
@@ -401,8 +397,9 @@ module sel_lane (
     .multiplier   (a_sum),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[0]),
-    .carry_row    (product_carry[0])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[0])
   );
 
   sel_multiply u_product_2 (
@@ -410,8 +407,9 @@ module sel_lane (
     .multiplier   (sel_s6_p_sum),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[1]),
-    .carry_row    (product_carry[1])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[1])
   );
 
   sel_multiply u_product_3 (
@@ -419,8 +417,9 @@ module sel_lane (
     .multiplier   (sel_s6_p_diff),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[2]),
-    .carry_row    (product_carry[2])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[2])
   );
 
   always_ff @(posedge clk) begin
@@ -440,12 +439,9 @@ module sel_lane (
   end
 
   always_ff @(posedge clk) begin
-    sel_s7_m1_sum <= product_sum[0];
-    sel_s7_m1_carry <= product_carry[0];
-    sel_s7_m2_sum <= product_sum[1];
-    sel_s7_m2_carry <= product_carry[1];
-    sel_s7_m3_sum <= product_sum[2];
-    sel_s7_m3_carry <= product_carry[2];
+    sel_s7_m1 <= product_rows[0];
+    sel_s7_m2 <= product_rows[1];
+    sel_s7_m3 <= product_rows[2];
   end
 
   // GRAM ENTRY
@@ -469,29 +465,34 @@ module sel_lane (
   end
 
   // ACCUMULATOR
-  // base - x + y with base, x and y in carry-save form: the -x takes ~x_sum + ~x_carry + 2, and
-  // the two ones enter at the free low bit of two compressor carry rows.
+  // base - x + y with base in carry-save form and x, y as three rows each: the -x takes
+  // ~x0 + ~x1 + ~x2 + 3, and the three ones enter at the free low bit of three carry rows.
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    logic [36:0] sum;
+    logic [36:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
   function automatic logic [73:0] accumulate(input logic [36:0] base_sum, input logic [36:0] base_carry,
-                                             input logic [36:0] x_sum, input logic [36:0] x_carry,
-                                             input logic [36:0] y_sum, input logic [36:0] y_carry);
+                                             input logic [2:0][36:0] x, input logic [2:0][36:0] y);
     logic [36:0] sum_1;
-    logic [36:0] majority_1;
+    logic [36:0] carry_1;
     logic [36:0] sum_2;
-    logic [36:0] majority_2;
+    logic [36:0] carry_2;
     logic [36:0] sum_3;
-    logic [36:0] majority_3;
+    logic [36:0] carry_3;
     logic [36:0] sum_4;
-    logic [36:0] majority_4;
-    sum_1 = base_sum ^ base_carry ^ ~x_sum;
-    majority_1 = (base_sum & base_carry) | (base_sum & ~x_sum) | (base_carry & ~x_sum);
-    sum_2 = ~x_carry ^ y_sum ^ y_carry;
-    majority_2 = (~x_carry & y_sum) | (~x_carry & y_carry) | (y_sum & y_carry);
-    sum_3 = sum_1 ^ {majority_1[35:0], 1'b1} ^ sum_2;
-    majority_3 = (sum_1 & {majority_1[35:0], 1'b1}) | (sum_1 & sum_2) | ({majority_1[35:0], 1'b1} & sum_2);
-    sum_4 = sum_3 ^ {majority_3[35:0], 1'b0} ^ {majority_2[35:0], 1'b1};
-    majority_4 = (sum_3 & {majority_3[35:0], 1'b0}) | (sum_3 & {majority_2[35:0], 1'b1})
-        | ({majority_3[35:0], 1'b0} & {majority_2[35:0], 1'b1});
-    return {sum_4, majority_4[35:0], 1'b0};
+    logic [36:0] carry_4;
+    logic [36:0] sum_5;
+    logic [36:0] carry_5;
+    {sum_1, carry_1} = compress(base_sum, base_carry, ~x[0]);
+    {sum_2, carry_2} = compress(~x[1], ~x[2], y[0]);
+    {sum_3, carry_3} = compress(sum_1, carry_1 | 37'd1, sum_2);
+    {sum_4, carry_4} = compress(carry_2 | 37'd1, y[1], y[2]);
+    {sum_5, carry_5} = compress(sum_3, carry_3 | 37'd1, sum_4);
+    return compress(sum_5, carry_5, carry_4);
   endfunction
 
   // G(k,p) is the conjugate of the stored row entry Gs(p,k), and -Gq 2^14 is kept as ~(Gq 2^14) + 1.
@@ -526,9 +527,9 @@ module sel_lane (
     if (sel_s7_valid) begin
       sel_s8_user <= sel_s7_user;
       {sel_s8_acc_i_sum, sel_s8_acc_i_carry} <= accumulate(base_i_sum, base_i_carry,
-          sel_s7_m1_sum, sel_s7_m1_carry, sel_s7_m3_sum, sel_s7_m3_carry);
+          sel_s7_m1, sel_s7_m3);
       {sel_s8_acc_q_sum, sel_s8_acc_q_carry} <= accumulate(base_q_sum, base_q_carry,
-          sel_s7_m1_sum, sel_s7_m1_carry, sel_s7_m2_sum, sel_s7_m2_carry);
+          sel_s7_m1, sel_s7_m2);
     end
   end
 

@@ -5,7 +5,8 @@ module sel_multiply (
   input  logic [36:0]        addend_sum,
   input  logic [36:0]        addend_carry,
   output logic [36:0]        sum_row,
-  output logic [36:0]        carry_row
+  output logic [36:0]        carry_row,
+  output logic [2:0][36:0]   last_rows     // the three rows ahead of the last compressor level
 );
 
   // The rows add up to product + addend modulo 2^37, so they can enter a 37-bit accumulator
@@ -79,6 +80,7 @@ module sel_multiply (
     {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
     {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];
+    last_rows = level4;
     {sum_row, carry_row} = compress(level4[0], level4[1], level4[2]);
   end
 

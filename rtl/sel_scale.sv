@@ -205,7 +205,8 @@ module sel_scale (
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
     .sum_row      (scaled_sum),
-    .carry_row    (scaled_carry)
+    .carry_row    (scaled_carry),
+    .last_rows    ()
   );
 
   // The product is below 2^30 in magnitude, so 31 bits of the rows are kept.
@@ -313,7 +314,8 @@ module sel_scale (
     .addend_sum   (square_addend_sum),
     .addend_carry (square_addend_carry),
     .sum_row      (square_sum),
-    .carry_row    (square_carry)
+    .carry_row    (square_carry),
+    .last_rows    ()
   );
 
   sel_multiply u_limit (
@@ -322,7 +324,8 @@ module sel_scale (
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
     .sum_row      (limit_sum),
-    .carry_row    (limit_carry)
+    .carry_row    (limit_carry),
+    .last_rows    ()
   );
 
   // Squares and products below 2^31 keep 31 bits of the rows.
