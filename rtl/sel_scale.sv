@@ -33,7 +33,7 @@ module sel_scale (
   output logic              sel_s18_update_valid,
   output logic [4:0]        sel_s18_update_user,
   output logic [14:0]       sel_s18_update_norm,
-  output logic              sel_s18_update_drop,
+  output logic              update_drop,
 
   output logic              idle
 );
@@ -43,10 +43,10 @@ module sel_scale (
   //   s12  e of the entering candidate
   //   s13  e * r as carry-save rows, I then Q
   //   s14  e * r, I then Q, G(k,k)
-  //   s15  L(k,t) = sat16(rnd(e r, 8)), I then Q
-  //   s16  square I, then square Q plus square I, and the drop limit, as carry-save rows
-  //   s17  |L|^2, drop limit, old norm
-  //   s18  new norm and drop flag
+  //   s15  L(k,t) = sat16(rnd(e r, 8)), I then Q, and the drop limit as carry-save rows
+  //   s16  square I, then square Q plus square I, as carry-save rows, and the drop limit
+  //   s17  |L|^2, old norm
+  //   s18  new norm, and the drop test on the s17 registers for the norm write of the unit
   // A candidate enters every second cycle and each product takes the one multiplier for two
   // cycles. The lanes finish at most one candidate every two cycles each once t is 1 or more.
 
@@ -86,12 +86,13 @@ module sel_scale (
   logic                   sel_s15_lane;
   logic signed [15:0]     sel_s15_l;
   logic signed [15:0]     sel_s15_l_i;
+  logic [30:0]            sel_s15_limit_sum;
+  logic [30:0]            sel_s15_limit_carry;
 
   logic [4:0]             sel_s16_user;
   logic [30:0]            sel_s16_square_sum;
   logic [30:0]            sel_s16_square_carry;
-  logic [30:0]            sel_s16_limit_sum;
-  logic [30:0]            sel_s16_limit_carry;
+  logic [30:0]            sel_s16_limit;
 
   logic [4:0]             sel_s17_user;
   logic [30:0]            sel_s17_magnitude;
@@ -100,7 +101,6 @@ module sel_scale (
 
   logic [4:0]             sel_s18_user;
   logic [14:0]            sel_s18_norm;
-  logic                   sel_s18_drop;
 
   // LANE QUEUES
   logic [1:0]  pop;
@@ -294,13 +294,33 @@ module sel_scale (
     coef_data = {sel_s15_l, sel_s15_l_i};
   end
 
-  // SQUARES AND DROP LIMIT
+  // DROP LIMIT
+  logic [36:0] limit_sum;
+  logic [36:0] limit_carry;
+
+  sel_multiply u_limit (
+    .multiplicand (signed'({1'b0, sel_s14_diagonal})),
+    .multiplier   (signed'({1'b0, threshold})),
+    .addend_sum   (37'd0),
+    .addend_carry (37'd0),
+    .sum_row      (limit_sum),
+    .carry_row    (limit_carry),
+    .last_rows    ()
+  );
+
+  // The limit is below 2^31, so 31 bits of the rows are kept.
+  always_ff @(posedge clk) begin
+    if (sel_s14_valid) begin
+      sel_s15_limit_sum <= limit_sum[30:0];
+      sel_s15_limit_carry <= limit_carry[30:0];
+    end
+  end
+
+  // SQUARES
   logic [36:0] square_sum;
   logic [36:0] square_carry;
   logic [36:0] square_addend_sum;
   logic [36:0] square_addend_carry;
-  logic [36:0] limit_sum;
-  logic [36:0] limit_carry;
 
   // The Q square takes the I square rows as its addend, so the rows leave as |L|^2.
   always_comb begin
@@ -318,17 +338,7 @@ module sel_scale (
     .last_rows    ()
   );
 
-  sel_multiply u_limit (
-    .multiplicand (signed'({1'b0, sel_s14_diagonal})),
-    .multiplier   (signed'({1'b0, threshold})),
-    .addend_sum   (37'd0),
-    .addend_carry (37'd0),
-    .sum_row      (limit_sum),
-    .carry_row    (limit_carry),
-    .last_rows    ()
-  );
-
-  // Squares and products below 2^31 keep 31 bits of the rows.
+  // Squares below 2^31 keep 31 bits of the rows.
   always_ff @(posedge clk) begin
     if (sel_s15_valid || sel_s16_valid) begin
       sel_s16_square_sum <= square_sum[30:0];
@@ -339,8 +349,7 @@ module sel_scale (
   always_ff @(posedge clk) begin
     if (sel_s15_valid) begin
       sel_s16_user <= sel_s15_user;
-      sel_s16_limit_sum <= limit_sum[30:0];
-      sel_s16_limit_carry <= limit_carry[30:0];
+      sel_s16_limit <= sel_s15_limit_sum + sel_s15_limit_carry;
     end
   end
 
@@ -358,7 +367,7 @@ module sel_scale (
     if (sel_s16_final) begin
       sel_s17_user <= sel_s16_user;
       sel_s17_magnitude <= sel_s16_square_sum + sel_s16_square_carry;
-      sel_s17_limit <= sel_s16_limit_sum + sel_s16_limit_carry;
+      sel_s17_limit <= sel_s16_limit;
       sel_s17_norm <= norm_pick;
     end
   end
@@ -378,15 +387,16 @@ module sel_scale (
     if (sel_s17_valid) begin
       sel_s18_user <= sel_s17_user;
       sel_s18_norm <= norm_difference[18] ? 15'd0 : norm_difference[14:0];
-      sel_s18_drop <= {sel_s17_magnitude, 2'b00} > {2'b00, sel_s17_limit};
     end
   end
 
+  // The drop test reads the s17 registers while the update is in s18. They still hold the
+  // candidate then, because a candidate enters at most every second cycle.
   always_comb begin
     sel_s18_update_valid = sel_s18_valid;
     sel_s18_update_user = sel_s18_user;
     sel_s18_update_norm = sel_s18_norm;
-    sel_s18_update_drop = sel_s18_drop;
+    update_drop = {sel_s17_magnitude, 2'b00} > {2'b00, sel_s17_limit};
     idle = (head_valid == 2'b00) && !sel_s12_valid && !sel_s13_valid && !sel_s14_valid && !sel_s15_valid
         && !sel_s16_valid && !sel_s16_final && !sel_s17_valid && !sel_s18_valid;
   end

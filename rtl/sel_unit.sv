@@ -146,7 +146,7 @@ module sel_unit (
   logic               sel_s18_update_valid;
   logic [4:0]         sel_s18_update_user;
   logic [14:0]        sel_s18_update_norm;
-  logic               sel_s18_update_drop;
+  logic               update_drop;
   logic               scale_idle;
   logic [1:0]         lane_operand_load;
   logic [1:0]         lane_idle;
@@ -390,7 +390,7 @@ module sel_unit (
           sel_s19_active[k] <= 1'b1;
         end else if (pivot_taken && sel_s3_max_onehot[k]) begin
           sel_s19_active[k] <= 1'b0;
-        end else if (sel_s18_update_valid && (sel_s18_update_user == k[4:0]) && sel_s18_update_drop) begin
+        end else if (sel_s18_update_valid && (sel_s18_update_user == k[4:0]) && update_drop) begin
           sel_s19_active[k] <= 1'b0;
         end
       end
@@ -497,7 +497,7 @@ module sel_unit (
     .sel_s18_update_valid (sel_s18_update_valid),
     .sel_s18_update_user  (sel_s18_update_user),
     .sel_s18_update_norm  (sel_s18_update_norm),
-    .sel_s18_update_drop  (sel_s18_update_drop),
+    .update_drop  (update_drop),
     .idle         (scale_idle)
   );
 
