@@ -285,10 +285,79 @@ the pivot to both lanes. The two lanes take alternate remaining candidates in
 rank order (lane 0 the first, third and so on in ascending index, lane 1 the
 second, fourth and so on), so each lane has half of them whatever their indices.
 They run in opposite bank phase on the coefficient store. The loop registers are
-named ``sel_s1_`` to ``sel_sN_`` by stage, so the stage-slack report can group
+named ``sel_s1_`` to ``sel_s19_`` by stage, so the stage-slack report can group
 endpoints by stage. The 16-bit multiplies are split so that no stage is much
 longer than the argmax stages or the SRAM read stage, and the setup slack of
 every stage must lie within 120 ps of the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - s1
+     - argmax, 32 keys to 8
+   * - s2
+     - argmax, 8 keys to 2
+   * - s3
+     - argmax, 2 keys to 1, the maximum's index also as a one-hot word, and
+       the stop test on the maximum
+   * - s4
+     - round control with the cap test formed while settling, reciprocal
+       square root, coefficient ports, lane issue
+   * - s5
+     - coefficient read in flight, pivot entry L(p,s) selected in each lane,
+       with the upper five bits of c + d and c - d
+   * - s6
+     - pivot-row write by bank with c + d and c - d added up to bit 11, lane
+       operands, a + b up to bit 10 with both upper parts, Gram ports
+   * - s7
+     - upper part of a + b chosen by its carry, three products reduced to three
+       rows each, Gram entry G(k,p)
+   * - s8
+     - last compressor level of the products and the accumulator in carry-save
+       form
+   * - s9
+     - accumulator sum
+   * - s10
+     - e, rounded at bit 14 and saturated
+   * - s11
+     - queue of four e per lane
+   * - s12
+     - e of the entering candidate
+   * - s13
+     - e r as carry-save rows, I then Q
+   * - s14
+     - e r, G(k,k)
+   * - s15
+     - L(k,t), rounded at bit 8 and saturated, and the drop limit tau d[k] as
+       carry-save rows
+   * - s16
+     - squares of L as carry-save rows, drop limit summed, write queue of
+       L(k,t)
+   * - s17
+     - abs(L)^2, old norm, drop limit carried
+   * - s18
+     - new norm
+   * - s19
+     - norms, and active flags with the drop test
+
+Some of these cuts rest on timing within the round rather than on a plain
+pipeline:
+
+- The lanes select the pivot entry one cycle ahead of the coefficient data.
+  Pair j of the pivot row is written j + 3 cycles after the round starts,
+  and a lane's first token for it reaches s4 no earlier than 2j + 3 cycles
+  after the start.
+- The stop test and the cap test are formed ahead of the pivot decision. The
+  norms, the active flags and the round do not change between the last update
+  of a round and that decision.
+- The drop test reads the s17 registers while the update is in s18. They
+  still hold the candidate, because a candidate enters the scale pipeline at
+  most every second cycle.
+- The key of an inactive candidate keeps its norm in the low bits. Any active
+  key is larger, and a maximum without the active bit stops the selection.
 
 
 Store layouts

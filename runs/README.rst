@@ -108,3 +108,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0 judged (deck on 62 of 308 windows)
      - 15,930 (cells, taps and SRAMs)
      - second_pass.rst
+   * - stage balance, attempt 1 (fourth placement)
+     - 966caea
+     - detailed placement
+     - +4.8
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 14,801
+     - stage_balance_attempt1.rst (stage spread 173.0 ps at placement)
