@@ -11,7 +11,7 @@ module sel_lane (
   input  logic              round_go,
   input  logic              own_bank,
   input  logic              gram_block,
-  input  logic [13:0][49:0] pivot_row,
+  input  logic [13:0][45:0] pivot_row,
 
   // store read data
   input  logic [63:0]       cf_rd,
@@ -52,10 +52,10 @@ module sel_lane (
 
   // Stage table
   //   s4   issue: candidate, read pointers, token
-  //   s5   coefficient read in flight
-  //   s6   operands L(k,s), L(p,s) and their sums
-  //   s7   three products as carry-save rows, Gram entry G(k,p)
-  //   s8   accumulator in carry-save form
+  //   s5   coefficient read in flight, pivot entry L(p,s) with c + d and c - d
+  //   s6   operands L(k,s), L(p,s), a + b to bit 10 with both upper parts
+  //   s7   upper part of a + b, three products as three rows each, Gram entry G(k,p)
+  //   s8   accumulator in carry-save form, with the last compressor level of the products
   //   s9   accumulator sum
   //   s10  e, rounded at bit 14 and saturated
   //   s16  write queue of L(k,t)
@@ -75,7 +75,7 @@ module sel_lane (
   logic               sel_s4_last;
   logic               sel_s4_read;
   logic [4:0]         sel_s4_user;
-  logic [3:0]         sel_s4_s;
+  logic [3:0]         sel_s4_pivot_slot; // pivot-row entry of s, {s[3:1], s[0] xor p[0]}
   logic               sel_s4_bank;
 
   // PIPELINE REGISTERS
@@ -83,9 +83,11 @@ module sel_lane (
   logic               sel_s5_first;
   logic               sel_s5_last;
   logic               sel_s5_read;
-  logic [3:0]         sel_s5_s;
   logic               sel_s5_bank;
   logic [4:0]         sel_s5_user;
+  logic [15:0]        sel_s5_pivot_c;
+  logic [16:0]        sel_s5_pivot_sum;
+  logic [16:0]        sel_s5_pivot_difference;
 
   logic               sel_s6_valid;
   logic               sel_s6_first;
@@ -94,7 +96,9 @@ module sel_lane (
   logic signed [15:0] sel_s6_ai;
   logic signed [15:0] sel_s6_aq;
   logic signed [15:0] sel_s6_pi;
-  logic signed [16:0] sel_s6_a_sum;      // a + b
+  logic [11:0]        sel_s6_a_sum_low;  // a + b to bit 10, carry in bit 11
+  logic signed [5:0]  sel_s6_a_sum_high_0;  // bits 16 to 11 without that carry
+  logic signed [5:0]  sel_s6_a_sum_high_1;  // and with it
   logic signed [16:0] sel_s6_p_sum;      // c + d
   logic signed [16:0] sel_s6_p_diff;     // c - d
 
@@ -102,12 +106,9 @@ module sel_lane (
   logic               sel_s7_first;
   logic               sel_s7_last;
   logic [4:0]         sel_s7_user;
-  logic [36:0]        sel_s7_m1_sum;     // c (a + b)
-  logic [36:0]        sel_s7_m1_carry;
-  logic [36:0]        sel_s7_m2_sum;     // a (c + d)
-  logic [36:0]        sel_s7_m2_carry;
-  logic [36:0]        sel_s7_m3_sum;     // b (c - d)
-  logic [36:0]        sel_s7_m3_carry;
+  logic [2:0][36:0]   sel_s7_m1;         // c (a + b)
+  logic [2:0][36:0]   sel_s7_m2;         // a (c + d)
+  logic [2:0][36:0]   sel_s7_m3;         // b (c - d)
   logic [15:0]        sel_s7_gram_i;
   logic [15:0]        sel_s7_gram_q;
 
@@ -265,7 +266,7 @@ module sel_lane (
       sel_s4_last <= token_last;
       sel_s4_read <= do_read;
       sel_s4_user <= sel_s4_cur_user;
-      sel_s4_s <= s_pick;
+      sel_s4_pivot_slot <= {s_pick[3:1], need_odd ^ pivot_user[0]};
       sel_s4_bank <= own_bank;
     end
   end
@@ -285,9 +286,42 @@ module sel_lane (
       sel_s5_last <= sel_s4_last;
       sel_s5_read <= sel_s4_read;
       sel_s5_user <= sel_s4_user;
-      sel_s5_s <= sel_s4_s;
       sel_s5_bank <= sel_s4_bank;
     end
+  end
+
+  // PIVOT ENTRY
+  // The entry is selected one cycle ahead of the coefficient data. Pair j of the pivot row is
+  // written j + 3 cycles after the round starts. A lane loads its first candidate one cycle after
+  // the start and issues at most one token a cycle, so its first token of pair j reaches s4 no
+  // earlier than 2j + 3 cycles after the start.
+  // An entry of L(p,s) = c + jd holds {c - d, c + d} up to bit 11 with their carries, d[15:12]
+  // and c. The upper five bits of both sums are finished here from c[15:12] and d[15:12].
+  logic [45:0]        pivot_entry;
+  logic [12:0]        pivot_sum_low;
+  logic [12:0]        pivot_difference_low;
+  logic signed [4:0]  pivot_c_high;
+  logic signed [4:0]  pivot_d_high;
+  logic signed [4:0]  pivot_sum_high;
+  logic signed [4:0]  pivot_difference_high;
+
+  always_comb begin
+    pivot_entry = 46'd0;
+    for (int i = 0; i < 14; i++) begin
+      pivot_entry = pivot_entry | (pivot_row[i] & {46{sel_s4_pivot_slot == i[3:0]}});
+    end
+    pivot_difference_low = pivot_entry[45:33];
+    pivot_sum_low = pivot_entry[32:20];
+    pivot_d_high = 5'(signed'(pivot_entry[19:16]));
+    pivot_c_high = 5'(signed'(pivot_entry[15:12]));
+    pivot_sum_high = pivot_c_high + pivot_d_high + 5'(pivot_sum_low[12]);
+    pivot_difference_high = pivot_c_high + ~pivot_d_high + 5'(pivot_difference_low[12]);
+  end
+
+  always_ff @(posedge clk) begin
+    sel_s5_pivot_c <= pivot_entry[15:0];
+    sel_s5_pivot_sum <= {pivot_sum_high, pivot_sum_low[11:0]};
+    sel_s5_pivot_difference <= {pivot_difference_high, pivot_difference_low[11:0]};
   end
 
   // The Gram entry is read with the first token, so it arrives with the products.
@@ -299,18 +333,12 @@ module sel_lane (
   end
 
   // OPERANDS
-  // A pivot-row entry holds c, c + d and c - d of L(p,s) = c + jd.
   logic [31:0]        coefficient_word;
-  logic [49:0]        pivot_entry;
   logic signed [15:0] word_i;
   logic signed [15:0] word_q;
 
   always_comb begin
     coefficient_word = sel_s5_bank ? cf_rd[63:32] : cf_rd[31:0];
-    pivot_entry = 50'd0;
-    for (int s = 0; s < 14; s++) begin
-      pivot_entry = pivot_entry | (pivot_row[s] & {50{sel_s5_s == s[3:0]}});
-    end
     word_i = coefficient_word[15:0];
     word_q = coefficient_word[31:16];
   end
@@ -337,14 +365,18 @@ module sel_lane (
     if (sel_s5_valid && sel_s5_read) begin
       sel_s6_ai <= word_i;
       sel_s6_aq <= word_q;
-      sel_s6_a_sum <= 17'(word_i) + 17'(word_q);
-      sel_s6_pi <= pivot_entry[15:0];
-      sel_s6_p_sum <= pivot_entry[32:16];
-      sel_s6_p_diff <= pivot_entry[49:33];
+      sel_s6_a_sum_low <= {1'b0, word_i[10:0]} + {1'b0, word_q[10:0]};
+      sel_s6_a_sum_high_0 <= 6'(signed'(word_i[15:11])) + 6'(signed'(word_q[15:11]));
+      sel_s6_a_sum_high_1 <= 6'(signed'(word_i[15:11])) + 6'(signed'(word_q[15:11])) + 6'sd1;
+      sel_s6_pi <= sel_s5_pivot_c;
+      sel_s6_p_sum <= sel_s5_pivot_sum;
+      sel_s6_p_diff <= sel_s5_pivot_difference;
     end else begin
       sel_s6_ai <= 16'sd0;
       sel_s6_aq <= 16'sd0;
-      sel_s6_a_sum <= 17'sd0;
+      sel_s6_a_sum_low <= 12'd0;
+      sel_s6_a_sum_high_0 <= 6'sd0;
+      sel_s6_a_sum_high_1 <= 6'sd0;
       sel_s6_pi <= 16'sd0;
       sel_s6_p_sum <= 17'sd0;
       sel_s6_p_diff <= 17'sd0;
@@ -353,16 +385,21 @@ module sel_lane (
 
   // PRODUCTS
   // L(k,s) conj(L(p,s)) = (a + jb)(c - jd) with three products: ac + bd = m1 - m3, bc - ad = m1 - m2.
-  logic [2:0][36:0] product_sum;
-  logic [2:0][36:0] product_carry;
+  logic signed [16:0] a_sum;
+  logic [2:0][2:0][36:0] product_rows;
+
+  always_comb begin
+    a_sum = {sel_s6_a_sum_low[11] ? sel_s6_a_sum_high_1 : sel_s6_a_sum_high_0, sel_s6_a_sum_low[10:0]};
+  end
 
   sel_multiply u_product_1 (
     .multiplicand (sel_s6_pi),
-    .multiplier   (sel_s6_a_sum),
+    .multiplier   (a_sum),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[0]),
-    .carry_row    (product_carry[0])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[0])
   );
 
   sel_multiply u_product_2 (
@@ -370,8 +407,9 @@ module sel_lane (
     .multiplier   (sel_s6_p_sum),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[1]),
-    .carry_row    (product_carry[1])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[1])
   );
 
   sel_multiply u_product_3 (
@@ -379,8 +417,9 @@ module sel_lane (
     .multiplier   (sel_s6_p_diff),
     .addend_sum   (37'd0),
     .addend_carry (37'd0),
-    .sum_row      (product_sum[2]),
-    .carry_row    (product_carry[2])
+    .sum_row      (),
+    .carry_row    (),
+    .last_rows    (product_rows[2])
   );
 
   always_ff @(posedge clk) begin
@@ -400,12 +439,9 @@ module sel_lane (
   end
 
   always_ff @(posedge clk) begin
-    sel_s7_m1_sum <= product_sum[0];
-    sel_s7_m1_carry <= product_carry[0];
-    sel_s7_m2_sum <= product_sum[1];
-    sel_s7_m2_carry <= product_carry[1];
-    sel_s7_m3_sum <= product_sum[2];
-    sel_s7_m3_carry <= product_carry[2];
+    sel_s7_m1 <= product_rows[0];
+    sel_s7_m2 <= product_rows[1];
+    sel_s7_m3 <= product_rows[2];
   end
 
   // GRAM ENTRY
@@ -429,29 +465,34 @@ module sel_lane (
   end
 
   // ACCUMULATOR
-  // base - x + y with base, x and y in carry-save form: the -x takes ~x_sum + ~x_carry + 2, and
-  // the two ones enter at the free low bit of two compressor carry rows.
+  // base - x + y with base in carry-save form and x, y as three rows each: the -x takes
+  // ~x0 + ~x1 + ~x2 + 3, and the three ones enter at the free low bit of three carry rows.
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    logic [36:0] sum;
+    logic [36:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
   function automatic logic [73:0] accumulate(input logic [36:0] base_sum, input logic [36:0] base_carry,
-                                             input logic [36:0] x_sum, input logic [36:0] x_carry,
-                                             input logic [36:0] y_sum, input logic [36:0] y_carry);
+                                             input logic [2:0][36:0] x, input logic [2:0][36:0] y);
     logic [36:0] sum_1;
-    logic [36:0] majority_1;
+    logic [36:0] carry_1;
     logic [36:0] sum_2;
-    logic [36:0] majority_2;
+    logic [36:0] carry_2;
     logic [36:0] sum_3;
-    logic [36:0] majority_3;
+    logic [36:0] carry_3;
     logic [36:0] sum_4;
-    logic [36:0] majority_4;
-    sum_1 = base_sum ^ base_carry ^ ~x_sum;
-    majority_1 = (base_sum & base_carry) | (base_sum & ~x_sum) | (base_carry & ~x_sum);
-    sum_2 = ~x_carry ^ y_sum ^ y_carry;
-    majority_2 = (~x_carry & y_sum) | (~x_carry & y_carry) | (y_sum & y_carry);
-    sum_3 = sum_1 ^ {majority_1[35:0], 1'b1} ^ sum_2;
-    majority_3 = (sum_1 & {majority_1[35:0], 1'b1}) | (sum_1 & sum_2) | ({majority_1[35:0], 1'b1} & sum_2);
-    sum_4 = sum_3 ^ {majority_3[35:0], 1'b0} ^ {majority_2[35:0], 1'b1};
-    majority_4 = (sum_3 & {majority_3[35:0], 1'b0}) | (sum_3 & {majority_2[35:0], 1'b1})
-        | ({majority_3[35:0], 1'b0} & {majority_2[35:0], 1'b1});
-    return {sum_4, majority_4[35:0], 1'b0};
+    logic [36:0] carry_4;
+    logic [36:0] sum_5;
+    logic [36:0] carry_5;
+    {sum_1, carry_1} = compress(base_sum, base_carry, ~x[0]);
+    {sum_2, carry_2} = compress(~x[1], ~x[2], y[0]);
+    {sum_3, carry_3} = compress(sum_1, carry_1 | 37'd1, sum_2);
+    {sum_4, carry_4} = compress(carry_2 | 37'd1, y[1], y[2]);
+    {sum_5, carry_5} = compress(sum_3, carry_3 | 37'd1, sum_4);
+    return compress(sum_5, carry_5, carry_4);
   endfunction
 
   // G(k,p) is the conjugate of the stored row entry Gs(p,k), and -Gq 2^14 is kept as ~(Gq 2^14) + 1.
@@ -486,9 +527,9 @@ module sel_lane (
     if (sel_s7_valid) begin
       sel_s8_user <= sel_s7_user;
       {sel_s8_acc_i_sum, sel_s8_acc_i_carry} <= accumulate(base_i_sum, base_i_carry,
-          sel_s7_m1_sum, sel_s7_m1_carry, sel_s7_m3_sum, sel_s7_m3_carry);
+          sel_s7_m1, sel_s7_m3);
       {sel_s8_acc_q_sum, sel_s8_acc_q_carry} <= accumulate(base_q_sum, base_q_carry,
-          sel_s7_m1_sum, sel_s7_m1_carry, sel_s7_m2_sum, sel_s7_m2_carry);
+          sel_s7_m1, sel_s7_m2);
     end
   end
 
