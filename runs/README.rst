@@ -118,3 +118,23 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,801
      - stage_balance_attempt1.rst (stage spread 173.0 ps at placement)
+   * - clock-tree slew trials (eleven settings)
+     - 44eaf6b, on the second pass's placed database
+     - clock tree, no repair
+     - -113.5 (flow, before repair, kept setting)
+     - not recorded
+     - -77.2 (flow, before repair, kept setting)
+     - not run
+     - not run
+     - not recorded
+     - cts_slew_trial.rst (clock pin slew at SS 70.2 to 57.1 ps)
+   * - RTL comparison probes
+     - 44eaf6b to 0d2f48e, on the second pass's databases
+     - sign-off rtl only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - rtl_check_probe.rst
