@@ -406,6 +406,8 @@ module sel_scale (
     if (!sel_rst) begin
       assert (!(sel_s12_valid || sel_s13_valid) || root_ready)
         else $error("scale stage ahead of the reciprocal square root");
+      assert (!(sel_s18_valid && (sel_s17_user != sel_s18_user)))
+        else $error("drop test on the s17 registers of another candidate");
     end
   end
 

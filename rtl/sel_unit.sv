@@ -717,6 +717,14 @@ module sel_unit (
         else $error("scale and lane on one Gram bank");
       assert (!(diag_issue && ((lane_gs_req != 2'b00) || scale_gs_req)))
         else $error("Gram read during the diagonal reads");
+      assert (!(sel_s4_pivot_issue && lane_cf_req[0] && !lane_cf_req_write[0] && (lane_cf_req_addr[0][2:0] >= sel_s4_pivot_index)))
+        else $error("lane 0 selects a pivot-row pair before it is written");
+      assert (!(sel_s4_pivot_issue && lane_cf_req[1] && !lane_cf_req_write[1] && (lane_cf_req_addr[1][2:0] >= sel_s4_pivot_index)))
+        else $error("lane 1 selects a pivot-row pair before it is written");
+      assert (!((sel_s4_state == RESULT) && (sel_s4_cap_reached != (sel_s4_round == sel_s0_cap_last))))
+        else $error("cap test of another round");
+      assert (!((sel_s4_state == RESULT) && (since_update < 8'd4)))
+        else $error("round decision on an argmax older than the last norm update");
     end
   end
 
