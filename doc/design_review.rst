@@ -135,3 +135,99 @@ below was shown with a failing case, and each fix is part of the specification.
        next to the selection unit, with the Gram store pairs to its east.
      - trial placement: the coefficient read into the lanes has +45 ps of
        slack after placement
+
+
+Stage-balance change of the selection loop
+------------------------------------------
+
+The first stage-balance attempt moved logic between the stages of a round and
+rests some cuts on timing within the round (specification, section Selection
+loop). We worked each of those rules through the round control, the lanes and
+the scale pipeline cycle by cycle: the first and the last round, the cap
+reached, every candidate dropped, back-to-back groups, a compute reset in a
+round, a full index FIFO and a cap change between groups. No rule fails in the
+current RTL, but one margin went to zero and no check stated any of them.
+
+Each rule is now an assertion in the checks of the selection unit, and a planted
+fault (a patch of the RTL among the test faults) breaks it the way a later change
+could. Applied to a copy, each fault makes ``make bench`` fail with its own
+assertion in 10 of the 12 runs (head and middle do not select).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - low
+     - The lanes now select the pivot entry in s4, so pair 0 has no cycle to
+       spare in rounds 1 to 4. It is written at the end of cycle 2 after the
+       round start, and a lane whose first token issues in cycle 2 selects it
+       in cycle 3. Reading the first pair one cycle after the pivot is taken,
+       which takes the round start off the coefficient ports of stage 4, passed
+       every bench run before the change. It now gives the lanes the previous
+       pivot's L(p,0) in rounds 1 and 2, and the bench saw that through the
+       results in only 6 runs (not in extreme, parity or the two sweeps).
+     - None in the RTL, which meets the rule. A change of the pivot-row read or
+       of the lane start must keep a lane's read of pair j in or after the
+       cycle in which pair j is written.
+     - assertion "selects a pivot-row pair before it is written", fault
+       ``sel_pivot_read_late``
+   * - R13
+     - low
+     - The drop test reads the s17 registers while the norm update is in s18.
+       Loading them on both cycles of a candidate, as the neighbouring
+       two-cycle registers are loaded, tests a candidate against the partial
+       square of the next one whenever candidates enter two cycles apart
+       (about 1,900 times in the workload run).
+     - None needed. A candidate enters only while the entry phase is low, and
+       the phase toggles in every cycle, so s17 is loaded at most every second
+       cycle.
+     - assertion "drop test on the s17 registers of another candidate", fault
+       ``sel_drop_test_late``
+   * - R14
+     - low
+     - The cap test is a register formed while settling. Formed only in the
+       first settling of a group, it stays low at t = cap - 1 for a cap above
+       1, and the selection runs past the cap.
+     - None needed. Every path into the round decision passes through settling
+       after the round has changed, and the cap is taken only while idle.
+     - assertion "cap test of another round", fault ``sel_cap_test_stale``
+   * - R15
+     - low
+     - The stop test and the one-hot pivot come from stage 3, so a round
+       decision sees the keys of three cycles earlier. With one settling cycle
+       fewer after a round, it misses a norm update or a drop that landed in
+       the last cycles of the round.
+     - None needed. A round ends only with the scale pipeline idle and two
+       settling cycles follow, so the decision comes at least 4 cycles after
+       the last update. An inactive key that keeps its norm stays below every
+       active key, and the four-state reset check still finds no unknown
+       output.
+     - assertion "round decision on an argmax older than the last norm
+       update", fault ``sel_settle_short``
+
+We counted with a probe, in a copy of the unit outside the repository, which of
+these cases the bench reaches. It reaches the zero margin of R12 once in each
+of rounds 1 to 4, entries two cycles apart in every run that selects, the cap
+and the empty candidate set as the reason for the last round, a stop with every
+candidate dropped and one on a zero norm, a cap change between groups, and a
+round decision that waits for index FIFO space (boundary run). It does not
+reach the following:
+
+- A compute reset lands inside a selection only three times, always while the
+  lanes run. None lands in the diagonal reads, while settling, at a round
+  decision or at the last push. The round control is reset and the argmax is
+  refilled before its first use, so we expect no fault there.
+- The last result never waits for index FIFO space.
+- A pivot-row pair other than pair 0 is never selected in the cycle after it is
+  written, because the design leaves at least one cycle there.
+
+We did not examine the placement and slack figures of the run record, the
+routed spread, gate-level simulation, coverage or mutants of the changed RTL,
+or the new split adders and the three-row accumulator beyond reading them and
+the bit-exact results of the bench.
