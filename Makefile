@@ -103,8 +103,8 @@ signoff-command:
 
 # REPORTS
 # Stage slack, fanout and power of the final layout for the hand-off, the pin map of the integration
-# notes and the floorplan picture.
-FINAL ?= $(WORK_HOME)/results/asap7/sus_node/eco
+# notes and the floorplan picture. The final layout is the routed one, since no ECO stage is in the flow.
+FINAL ?= $(RESULTS)
 REPORTS = build/reports
 ACTIVITY = build/checks/power
 REPORT_THREADS ?= 2

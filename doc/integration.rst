@@ -79,15 +79,13 @@ net      layer  straps  width (um)  pitch (um)  x of the straps (um)  y (um)
 
 .. END PIN MAP
 
-Note that the chain pins do not line up. Neighbouring nodes connect
-``chain_out_*`` of node n to ``chain_in_*`` of node n + 1 and
-``chain_in_credit`` of node n + 1 to ``chain_out_credit`` of node n, but the
-pin placement puts every pin next to its own register, so no pair of these pins
-is at the same height. The nodes therefore cannot abut pin to pin. Until the
-pins are placed as mirror pairs, the chip must leave a routing channel between
-neighbouring nodes for the offsets above (51 wires on M4, within a band of
-about 17 um in the second pass). The 330 ps chain budget assumes adjacent
-nodes, so such a channel must be timed at chip level.
+Neighbouring nodes connect ``chain_out_*`` of node n to ``chain_in_*`` of node
+n + 1, and ``chain_in_credit`` of node n + 1 to ``chain_out_credit`` of node n.
+Each ``chain_in`` pin is placed at the height of its ``chain_out`` partner, one
+pair every 21 M4 tracks (1.008 um) centred on the die, so that nodes placed side
+by side abut pin to pin without a routing channel. ``make check-floorplan``
+fails when a pair is not level. The 330 ps chain budget assumes such abutting
+nodes.
 
 
 Supplies and IR drop
