@@ -7,8 +7,8 @@ node is the same hard block. The function and the port rules are in the
 specification and the interface specification.
 
 The block is **not signed off** (section "Open items"). Figures that depend on
-the layout come from the second pass (layout of commit 4b5234c) and are
-collected in the table of section "Layout figures", so that the final run only
+the layout come from the third pass (layout of commit f0bab81) and are
+collected in the table of section "Layout figures", so that a later run only
 has to renew that table, the pin map and the report excerpt.
 
 
@@ -34,41 +34,41 @@ core 3.456 2.160 to 212.490 131.760 um.
 port                      direction  edge   layer  pins  position along the edge (um)
 ========================  =========  =====  =====  ====  ============================
 ``ch_data[127:0]``        input      north  M5     128   79.500 to 91.692
-``ch_last``               input      north  M5     1     127.308
-``ch_ready``              output     north  M5     1     117.228
-``ch_valid``              input      north  M5     1     123.948
-``chain_in_credit``       output     west   M4     1     74.604
-``chain_in_data[47:0]``   input      west   M4     48    58.956 to 75.372
-``chain_in_last``         input      west   M4     1     72.204
-``chain_in_valid``        input      west   M4     1     72.972
-``chain_out_credit``      input      east   M4     1     73.644
-``chain_out_data[47:0]``  output     east   M4     48    58.380 to 66.348
-``chain_out_last``        output     east   M4     1     73.164
-``chain_out_valid``       output     east   M4     1     72.876
+``ch_last``               input      north  M5     1     100.332
+``ch_ready``              output     north  M5     1     100.620
+``ch_valid``              input      north  M5     1     100.236
+``chain_in_credit``       output     west   M4     1     92.172
+``chain_in_data[47:0]``   input      west   M4     48    43.788 to 91.164
+``chain_in_last``         input      west   M4     1     42.780
+``chain_in_valid``        input      west   M4     1     41.772
+``chain_out_credit``      input      east   M4     1     92.172
+``chain_out_data[47:0]``  output     east   M4     48    43.788 to 91.164
+``chain_out_last``        output     east   M4     1     42.780
+``chain_out_valid``       output     east   M4     1     41.772
 ``clk``                   input      south  M5     1     107.964
-``res_empty``             output     south  M5     1     119.052
-``res_last``              output     south  M5     1     121.836
-``res_ready``             input      south  M5     1     121.740
-``res_user[4:0]``         output     south  M5     5     121.260 to 121.644
-``res_valid``             output     south  M5     1     121.164
-``ring_capture``          input      south  M5     1     95.052
-``ring_clk``              input      south  M5     1     95.148
-``ring_in``               input      south  M5     1     106.860
-``ring_out``              output     south  M5     1     120.972
-``ring_rst_n``            input      south  M5     1     120.876
-``ring_shift``            input      south  M5     1     113.292
-``ring_update``           input      south  M5     1     120.780
-``rst_n``                 input      south  M5     1     120.684
-``scan_en``               input      south  M5     1     95.244
-``scan_in[15:0]``         input      south  M5     16    94.092 to 120.588
-``scan_mode``             input      south  M5     1     120.012
-``scan_out[15:0]``        output     south  M5     16    94.476 to 121.068
+``res_empty``             output     south  M5     1     96.012
+``res_last``              output     south  M5     1     95.628
+``res_ready``             input      south  M5     1     94.668
+``res_user[4:0]``         output     south  M5     5     94.188 to 95.724
+``res_valid``             output     south  M5     1     94.860
+``ring_capture``          input      south  M5     1     103.692
+``ring_clk``              input      south  M5     1     96.108
+``ring_in``               input      south  M5     1     106.380
+``ring_out``              output     south  M5     1     109.836
+``ring_rst_n``            input      south  M5     1     106.284
+``ring_shift``            input      south  M5     1     107.628
+``ring_update``           input      south  M5     1     107.052
+``rst_n``                 input      south  M5     1     106.188
+``scan_en``               input      south  M5     1     96.204
+``scan_in[15:0]``         input      south  M5     16    94.380 to 121.836
+``scan_mode``             input      south  M5     1     108.108
+``scan_out[15:0]``        output     south  M5     16    94.092 to 121.356
 ========================  =========  =====  =====  ====  ============================
 
 Positions are pin centres, measured from the south-west corner of the die
 (y on the west and east edges, x on the north and south edges).
-0 of 51 ``chain_in`` pins sit at the height of their ``chain_out`` partner.
-The largest offset is 14.016 um (``chain_in_data[46]`` and ``chain_out_data[46]``).
+51 of 51 ``chain_in`` pins sit at the height of their ``chain_out`` partner.
+The largest offset is 0.000 um ().
 
 =======  =====  ======  ==========  ==========  ====================  ================
 net      layer  straps  width (um)  pitch (um)  x of the straps (um)  y (um)
@@ -299,21 +299,18 @@ of cells. In ``shift`` both clocks run at 10 ns with ``scan_en`` and
    * - Chains
      - Clock
      - Ports
-     - Length (second pass, to be renewed)
-   * - 0
+     - Length (third pass)
+   * - 0 to 14
      - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 639 flops, returns data inverted
-   * - 1 to 14
-     - ``clk``
-     - ``scan_in[14:1]``, ``scan_out[14:1]``
-     - 640 flops each
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 643 flops each, 644 in chains 7 and 14; a chain of odd length returns
+       its data inverted
    * - 15
      - ``ring_clk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 286 flops
 
-No chain crosses between the clocks, and every one of the 9,885 flops is on a
+No chain crosses between the clocks, and every one of the 9,933 flops is on a
 chain. The lengths are those that ``signoff/checks/scan_shift.py`` traces and
 shifts on the final netlist.
 
@@ -349,8 +346,8 @@ other final files.
 Layout figures
 --------------
 
-Every row comes from the second pass and will be renewed from the final run,
-except where the source column names the constraints. The reports behind the
+Every row comes from the third pass (layout of commit f0bab81), except where
+the source column names the constraints. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
 
@@ -364,29 +361,29 @@ power, stage-slack and fanout rows are excerpted in
      - 215.946 x 133.920 um, fixed since RTL freeze
      - floorplan (constraints)
    * - ``clk`` insertion delay, least to most
-     - SS 335.5 to 495.7 ps, FF 187.1 to 289.2 ps
-     - second pass, ``clock_tree.tcl``
+     - SS 346.9 to 508.6 ps, FF 198.6 to 299.4 ps
+     - third pass, ``clock_tree.tcl``
    * - ``ring_clk`` insertion delay, least to most
-     - SS 137.9 to 178.8 ps, FF 79.2 to 103.4 ps
-     - second pass, ``clock_tree.tcl``
+     - SS 149.1 to 199.0 ps, FF 85.7 to 114.5 ps
+     - third pass, ``clock_tree.tcl``
    * - mean ``clk`` arrival at the port registers
-     - SS 416.5 ps, TT 304.6 ps, FF 243.7 ps
-     - second pass, sign-off
+     - SS 423.9 ps, TT 313.9 ps, FF 254.2 ps
+     - third pass, sign-off
    * - mean ``ring_clk`` arrival at the port registers
-     - SS 154.2 ps, TT 114.1 ps, FF 93.2 ps
-     - second pass, sign-off
+     - SS 169.2 ps, TT 126.0 ps, FF 103.5 ps
+     - third pass, sign-off
    * - port registers from the mean arrival, worst
-     - 37.2 ps against 47 ps
-     - second pass, sign-off
+     - 40.0 ps against 47 ps
+     - third pass, sign-off
    * - setup slack, ``func``
-     - SS -6.2 ps (7 endpoints), TT +128.5 ps, FF +188.8 ps
-     - second pass, sign-off
+     - SS -37.1 ps (11 endpoints), TT +115.1 ps, FF +174.3 ps
+     - third pass, sign-off
    * - hold slack, both modes
-     - SS +24.3 ps, TT +18.2 ps, FF +5.3 ps
-     - second pass, sign-off
+     - SS +22.1 ps, TT +14.9 ps, FF +4.5 ps
+     - third pass, sign-off
    * - static IR drop (estimate)
-     - VSS 0.95% (6.63 mV), VDD 0.83% (5.78 mV), against 3%
-     - second pass, sign-off
+     - VSS 1.12% (7.84 mV), VDD 0.91% (6.34 mV), against 3%
+     - third pass, sign-off
    * - power at TT, full load (SRAMs an estimate)
      - 48.2 mW: standard cells 18.2 mW (clock tree 4.8 mW), SRAMs 29.9 mW
      - second pass, ``make reports``
@@ -397,14 +394,14 @@ power, stage-slack and fanout rows are excerpted in
      - 15.4 mW and 2.5 mW
      - second pass, ``make reports``
    * - power over the whole workload run at TT (estimate)
-     - 61.5 mW, of it 45.3 mW SRAMs
-     - second pass, sign-off
+     - 62.4 mW, of it 45.3 mW SRAMs
+     - third pass, sign-off
    * - datapath register fanout, worst
      - 32 sinks, none over 32
-     - second pass, ``make reports``
+     - third pass, ``fanout.tcl``
    * - selection stage slack, spread
-     - 264.3 ps against 120 ps, stages 3, 10 and 18 not named
-     - second pass, ``make reports``
+     - 165.7 ps against 120 ps
+     - third pass, ``stage_slack.tcl``
 
 The two power totals differ in their SRAM share. The report of
 ``make reports`` takes the SRAM power from the SRAM models alone, which charge
@@ -429,15 +426,16 @@ only, and are therefore estimates:
 Open items
 ----------
 
-The following are not signed off on the second pass. The first four stand in
-``signoff/pending`` with their figures.
+The following are not signed off on the third pass, and each stands in
+``signoff/pending`` with its figure.
 
-- Setup at SS in ``func``: -6.2 ps on 7 endpoints, coefficient SRAM reads into
-  copies of the lane adder registers.
-- Clock pin slew at TT: 73.8 ps against 60 ps on 42 of 9,885 pins.
-- Comparison of the final netlist with the RTL: 922 registers that synthesis
-  maps from memories carry generated names and cannot be paired.
-- Stage slack of the selection pipeline: three stages lose their names in
-  synthesis, and the others spread over 264.3 ps against 120 ps.
-- The chain pins do not abut (section "Outline and pins"). No check covers
-  this yet.
+- Setup at SS in ``func``: -37.1 ps on 11 endpoints, the ``ch_data`` inputs
+  into ``u_chw.head_data`` through their hold buffers.
+- Data pin slew: 320.1 ps at SS on one pin and 328.3 ps at FF on 14 pins
+  against 320 ps.
+- Clock pin slew at TT: 73.2 ps against 60 ps on 19 of 9,933 pins.
+- Comparison of the final netlist with the RTL: the sign-off command loses
+  register partners once the fanout copies are in the netlist. Equivalence with
+  the synthesized netlist and the gate-level bench pass.
+- Stage slack of the selection pipeline: the stages spread over 165.7 ps
+  against 120 ps.

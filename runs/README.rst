@@ -138,3 +138,23 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - not recorded
      - rtl_check_probe.rst
+   * - third pass, first start (stopped in detailed route, out of memory)
+     - 0d2f48e
+     - global route
+     - -9.4 (flow, global route)
+     - -0.009 (flow)
+     - +15.0 (flow, after 4,402 and 132 hold buffers)
+     - 0
+     - not run
+     - not recorded
+     - third_pass.rst
+   * - third pass
+     - f0bab81, sign-off steps of 402d1bc
+     - detailed route, GDS, sign-off
+     - -37.1 (sign-off, func SS)
+     - -0.085 (sign-off, func SS)
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 judged (deck on 62 of 308 windows)
+     - 15,791 (cells, taps and SRAMs)
+     - third_pass.rst

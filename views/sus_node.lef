@@ -41,7 +41,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.68 133.836 79.704 133.92 ;
+        RECT  79.776 133.836 79.8 133.92 ;
     END
   END ch_data[102]
   PIN ch_data[103]
@@ -73,7 +73,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.16 133.836 80.184 133.92 ;
+        RECT  80.448 133.836 80.472 133.92 ;
     END
   END ch_data[106]
   PIN ch_data[107]
@@ -81,7 +81,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.312 133.836 81.336 133.92 ;
+        RECT  81.696 133.836 81.72 133.92 ;
     END
   END ch_data[107]
   PIN ch_data[108]
@@ -89,7 +89,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.256 133.836 80.28 133.92 ;
+        RECT  80.64 133.836 80.664 133.92 ;
     END
   END ch_data[108]
   PIN ch_data[109]
@@ -97,7 +97,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.736 133.836 80.76 133.92 ;
+        RECT  80.16 133.836 80.184 133.92 ;
     END
   END ch_data[109]
   PIN ch_data[10]
@@ -105,7 +105,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.352 133.836 80.376 133.92 ;
+        RECT  80.256 133.836 80.28 133.92 ;
     END
   END ch_data[10]
   PIN ch_data[110]
@@ -113,7 +113,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.928 133.836 80.952 133.92 ;
+        RECT  80.352 133.836 80.376 133.92 ;
     END
   END ch_data[110]
   PIN ch_data[111]
@@ -121,7 +121,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.448 133.836 80.472 133.92 ;
+        RECT  81.216 133.836 81.24 133.92 ;
     END
   END ch_data[111]
   PIN ch_data[112]
@@ -129,7 +129,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.544 133.836 80.568 133.92 ;
+        RECT  79.68 133.836 79.704 133.92 ;
     END
   END ch_data[112]
   PIN ch_data[113]
@@ -137,7 +137,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.216 133.836 81.24 133.92 ;
+        RECT  80.544 133.836 80.568 133.92 ;
     END
   END ch_data[113]
   PIN ch_data[114]
@@ -145,7 +145,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.12 133.836 81.144 133.92 ;
+        RECT  81.504 133.836 81.528 133.92 ;
     END
   END ch_data[114]
   PIN ch_data[115]
@@ -153,7 +153,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.64 133.836 80.664 133.92 ;
+        RECT  81.6 133.836 81.624 133.92 ;
     END
   END ch_data[115]
   PIN ch_data[116]
@@ -161,7 +161,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.024 133.836 81.048 133.92 ;
+        RECT  80.736 133.836 80.76 133.92 ;
     END
   END ch_data[116]
   PIN ch_data[117]
@@ -169,7 +169,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.408 133.836 81.432 133.92 ;
+        RECT  82.656 133.836 82.68 133.92 ;
     END
   END ch_data[117]
   PIN ch_data[118]
@@ -177,7 +177,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.504 133.836 81.528 133.92 ;
+        RECT  80.832 133.836 80.856 133.92 ;
     END
   END ch_data[118]
   PIN ch_data[119]
@@ -185,7 +185,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.6 133.836 81.624 133.92 ;
+        RECT  80.928 133.836 80.952 133.92 ;
     END
   END ch_data[119]
   PIN ch_data[11]
@@ -193,7 +193,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.696 133.836 81.72 133.92 ;
+        RECT  81.312 133.836 81.336 133.92 ;
     END
   END ch_data[11]
   PIN ch_data[120]
@@ -201,7 +201,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.832 133.836 80.856 133.92 ;
+        RECT  81.12 133.836 81.144 133.92 ;
     END
   END ch_data[120]
   PIN ch_data[121]
@@ -209,7 +209,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.776 133.836 79.8 133.92 ;
+        RECT  82.752 133.836 82.776 133.92 ;
     END
   END ch_data[121]
   PIN ch_data[122]
@@ -217,7 +217,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.792 133.836 81.816 133.92 ;
+        RECT  81.024 133.836 81.048 133.92 ;
     END
   END ch_data[122]
   PIN ch_data[123]
@@ -225,7 +225,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.888 133.836 81.912 133.92 ;
+        RECT  81.408 133.836 81.432 133.92 ;
     END
   END ch_data[123]
   PIN ch_data[124]
@@ -233,7 +233,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.984 133.836 82.008 133.92 ;
+        RECT  82.56 133.836 82.584 133.92 ;
     END
   END ch_data[124]
   PIN ch_data[125]
@@ -241,7 +241,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.08 133.836 82.104 133.92 ;
+        RECT  81.792 133.836 81.816 133.92 ;
     END
   END ch_data[125]
   PIN ch_data[126]
@@ -249,7 +249,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.176 133.836 82.2 133.92 ;
+        RECT  81.888 133.836 81.912 133.92 ;
     END
   END ch_data[126]
   PIN ch_data[127]
@@ -257,7 +257,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.272 133.836 82.296 133.92 ;
+        RECT  81.984 133.836 82.008 133.92 ;
     END
   END ch_data[127]
   PIN ch_data[12]
@@ -265,7 +265,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.368 133.836 82.392 133.92 ;
+        RECT  82.08 133.836 82.104 133.92 ;
     END
   END ch_data[12]
   PIN ch_data[13]
@@ -273,7 +273,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.464 133.836 82.488 133.92 ;
+        RECT  82.176 133.836 82.2 133.92 ;
     END
   END ch_data[13]
   PIN ch_data[14]
@@ -281,7 +281,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.56 133.836 82.584 133.92 ;
+        RECT  82.272 133.836 82.296 133.92 ;
     END
   END ch_data[14]
   PIN ch_data[15]
@@ -289,7 +289,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.656 133.836 82.68 133.92 ;
+        RECT  82.368 133.836 82.392 133.92 ;
     END
   END ch_data[15]
   PIN ch_data[16]
@@ -297,7 +297,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.752 133.836 82.776 133.92 ;
+        RECT  82.464 133.836 82.488 133.92 ;
     END
   END ch_data[16]
   PIN ch_data[17]
@@ -1041,7 +1041,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.296 133.836 127.32 133.92 ;
+        RECT  100.32 133.836 100.344 133.92 ;
     END
   END ch_last
   PIN ch_ready
@@ -1049,7 +1049,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.216 133.836 117.24 133.92 ;
+        RECT  100.608 133.836 100.632 133.92 ;
     END
   END ch_ready
   PIN ch_valid
@@ -1057,7 +1057,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.936 133.836 123.96 133.92 ;
+        RECT  100.224 133.836 100.248 133.92 ;
     END
   END ch_valid
   PIN chain_in_credit
@@ -1065,7 +1065,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.592 0.084 74.616 ;
+        RECT  0 92.16 0.084 92.184 ;
     END
   END chain_in_credit
   PIN chain_in_data[0]
@@ -1073,7 +1073,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.712 0.084 71.736 ;
+        RECT  0 43.776 0.084 43.8 ;
     END
   END chain_in_data[0]
   PIN chain_in_data[10]
@@ -1081,7 +1081,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.416 0.084 64.44 ;
+        RECT  0 53.856 0.084 53.88 ;
     END
   END chain_in_data[10]
   PIN chain_in_data[11]
@@ -1089,7 +1089,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.032 0.084 64.056 ;
+        RECT  0 54.864 0.084 54.888 ;
     END
   END chain_in_data[11]
   PIN chain_in_data[12]
@@ -1097,7 +1097,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.744 0.084 63.768 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END chain_in_data[12]
   PIN chain_in_data[13]
@@ -1105,7 +1105,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.264 0.084 63.288 ;
+        RECT  0 56.88 0.084 56.904 ;
     END
   END chain_in_data[13]
   PIN chain_in_data[14]
@@ -1113,7 +1113,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.728 0.084 61.752 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END chain_in_data[14]
   PIN chain_in_data[15]
@@ -1121,7 +1121,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.384 0.084 60.408 ;
+        RECT  0 58.896 0.084 58.92 ;
     END
   END chain_in_data[15]
   PIN chain_in_data[16]
@@ -1129,7 +1129,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.712 0.084 59.736 ;
+        RECT  0 59.904 0.084 59.928 ;
     END
   END chain_in_data[16]
   PIN chain_in_data[17]
@@ -1137,7 +1137,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.424 0.084 59.448 ;
+        RECT  0 60.912 0.084 60.936 ;
     END
   END chain_in_data[17]
   PIN chain_in_data[18]
@@ -1145,7 +1145,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.136 0.084 59.16 ;
+        RECT  0 61.92 0.084 61.944 ;
     END
   END chain_in_data[18]
   PIN chain_in_data[19]
@@ -1153,7 +1153,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.232 0.084 59.256 ;
+        RECT  0 62.928 0.084 62.952 ;
     END
   END chain_in_data[19]
   PIN chain_in_data[1]
@@ -1161,7 +1161,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.68 0.084 67.704 ;
+        RECT  0 44.784 0.084 44.808 ;
     END
   END chain_in_data[1]
   PIN chain_in_data[20]
@@ -1169,7 +1169,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.328 0.084 59.352 ;
+        RECT  0 63.936 0.084 63.96 ;
     END
   END chain_in_data[20]
   PIN chain_in_data[21]
@@ -1177,7 +1177,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 64.944 0.084 64.968 ;
     END
   END chain_in_data[21]
   PIN chain_in_data[22]
@@ -1185,7 +1185,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.04 0.084 59.064 ;
+        RECT  0 65.952 0.084 65.976 ;
     END
   END chain_in_data[22]
   PIN chain_in_data[23]
@@ -1193,7 +1193,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.224 0.084 64.248 ;
+        RECT  0 66.96 0.084 66.984 ;
     END
   END chain_in_data[23]
   PIN chain_in_data[24]
@@ -1201,7 +1201,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.632 0.084 61.656 ;
+        RECT  0 67.968 0.084 67.992 ;
     END
   END chain_in_data[24]
   PIN chain_in_data[25]
@@ -1209,7 +1209,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.048 0.084 66.072 ;
+        RECT  0 68.976 0.084 69 ;
     END
   END chain_in_data[25]
   PIN chain_in_data[26]
@@ -1217,7 +1217,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.008 0.084 67.032 ;
+        RECT  0 69.984 0.084 70.008 ;
     END
   END chain_in_data[26]
   PIN chain_in_data[27]
@@ -1225,7 +1225,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.448 0.084 68.472 ;
+        RECT  0 70.992 0.084 71.016 ;
     END
   END chain_in_data[27]
   PIN chain_in_data[28]
@@ -1233,7 +1233,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.968 0.084 67.992 ;
+        RECT  0 72 0.084 72.024 ;
     END
   END chain_in_data[28]
   PIN chain_in_data[29]
@@ -1241,7 +1241,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.624 0.084 66.648 ;
+        RECT  0 73.008 0.084 73.032 ;
     END
   END chain_in_data[29]
   PIN chain_in_data[2]
@@ -1249,7 +1249,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.56 0.084 70.584 ;
+        RECT  0 45.792 0.084 45.816 ;
     END
   END chain_in_data[2]
   PIN chain_in_data[30]
@@ -1257,7 +1257,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.912 0.084 66.936 ;
+        RECT  0 74.016 0.084 74.04 ;
     END
   END chain_in_data[30]
   PIN chain_in_data[31]
@@ -1265,7 +1265,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.984 0.084 70.008 ;
+        RECT  0 75.024 0.084 75.048 ;
     END
   END chain_in_data[31]
   PIN chain_in_data[32]
@@ -1273,7 +1273,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.824 0.084 73.848 ;
+        RECT  0 76.032 0.084 76.056 ;
     END
   END chain_in_data[32]
   PIN chain_in_data[33]
@@ -1281,7 +1281,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.096 0.084 72.12 ;
+        RECT  0 77.04 0.084 77.064 ;
     END
   END chain_in_data[33]
   PIN chain_in_data[34]
@@ -1289,7 +1289,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.12 0.084 69.144 ;
+        RECT  0 78.048 0.084 78.072 ;
     END
   END chain_in_data[34]
   PIN chain_in_data[35]
@@ -1297,7 +1297,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.784 0.084 74.808 ;
+        RECT  0 79.056 0.084 79.08 ;
     END
   END chain_in_data[35]
   PIN chain_in_data[36]
@@ -1305,7 +1305,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.4 0.084 74.424 ;
+        RECT  0 80.064 0.084 80.088 ;
     END
   END chain_in_data[36]
   PIN chain_in_data[37]
@@ -1313,7 +1313,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 75.36 0.084 75.384 ;
+        RECT  0 81.072 0.084 81.096 ;
     END
   END chain_in_data[37]
   PIN chain_in_data[38]
@@ -1321,7 +1321,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 75.264 0.084 75.288 ;
+        RECT  0 82.08 0.084 82.104 ;
     END
   END chain_in_data[38]
   PIN chain_in_data[39]
@@ -1329,7 +1329,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 75.168 0.084 75.192 ;
+        RECT  0 83.088 0.084 83.112 ;
     END
   END chain_in_data[39]
   PIN chain_in_data[3]
@@ -1337,7 +1337,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.328 0.084 71.352 ;
+        RECT  0 46.8 0.084 46.824 ;
     END
   END chain_in_data[3]
   PIN chain_in_data[40]
@@ -1345,7 +1345,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.688 0.084 74.712 ;
+        RECT  0 84.096 0.084 84.12 ;
     END
   END chain_in_data[40]
   PIN chain_in_data[41]
@@ -1353,7 +1353,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 75.072 0.084 75.096 ;
+        RECT  0 85.104 0.084 85.128 ;
     END
   END chain_in_data[41]
   PIN chain_in_data[42]
@@ -1361,7 +1361,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.496 0.084 74.52 ;
+        RECT  0 86.112 0.084 86.136 ;
     END
   END chain_in_data[42]
   PIN chain_in_data[43]
@@ -1369,7 +1369,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.208 0.084 74.232 ;
+        RECT  0 87.12 0.084 87.144 ;
     END
   END chain_in_data[43]
   PIN chain_in_data[44]
@@ -1377,7 +1377,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.536 0.084 73.56 ;
+        RECT  0 88.128 0.084 88.152 ;
     END
   END chain_in_data[44]
   PIN chain_in_data[45]
@@ -1385,7 +1385,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72 0.084 72.024 ;
+        RECT  0 89.136 0.084 89.16 ;
     END
   END chain_in_data[45]
   PIN chain_in_data[46]
@@ -1393,7 +1393,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.44 0.084 73.464 ;
+        RECT  0 90.144 0.084 90.168 ;
     END
   END chain_in_data[46]
   PIN chain_in_data[47]
@@ -1401,7 +1401,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.232 0.084 71.256 ;
+        RECT  0 91.152 0.084 91.176 ;
     END
   END chain_in_data[47]
   PIN chain_in_data[4]
@@ -1409,7 +1409,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.312 0.084 69.336 ;
+        RECT  0 47.808 0.084 47.832 ;
     END
   END chain_in_data[4]
   PIN chain_in_data[5]
@@ -1417,7 +1417,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.544 0.084 68.568 ;
+        RECT  0 48.816 0.084 48.84 ;
     END
   END chain_in_data[5]
   PIN chain_in_data[6]
@@ -1425,7 +1425,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.16 0.084 68.184 ;
+        RECT  0 49.824 0.084 49.848 ;
     END
   END chain_in_data[6]
   PIN chain_in_data[7]
@@ -1433,7 +1433,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.584 0.084 67.608 ;
+        RECT  0 50.832 0.084 50.856 ;
     END
   END chain_in_data[7]
   PIN chain_in_data[8]
@@ -1441,7 +1441,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.72 0.084 66.744 ;
+        RECT  0 51.84 0.084 51.864 ;
     END
   END chain_in_data[8]
   PIN chain_in_data[9]
@@ -1449,7 +1449,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.896 0.084 64.92 ;
+        RECT  0 52.848 0.084 52.872 ;
     END
   END chain_in_data[9]
   PIN chain_in_last
@@ -1457,7 +1457,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.192 0.084 72.216 ;
+        RECT  0 42.768 0.084 42.792 ;
     END
   END chain_in_last
   PIN chain_in_valid
@@ -1465,7 +1465,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.96 0.084 72.984 ;
+        RECT  0 41.76 0.084 41.784 ;
     END
   END chain_in_valid
   PIN chain_out_credit
@@ -1473,7 +1473,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 73.632 215.946 73.656 ;
+        RECT  215.862 92.16 215.946 92.184 ;
     END
   END chain_out_credit
   PIN chain_out_data[0]
@@ -1481,7 +1481,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.032 215.946 64.056 ;
+        RECT  215.862 43.776 215.946 43.8 ;
     END
   END chain_out_data[0]
   PIN chain_out_data[10]
@@ -1489,7 +1489,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.992 215.946 65.016 ;
+        RECT  215.862 53.856 215.946 53.88 ;
     END
   END chain_out_data[10]
   PIN chain_out_data[11]
@@ -1497,7 +1497,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.648 215.946 63.672 ;
+        RECT  215.862 54.864 215.946 54.888 ;
     END
   END chain_out_data[11]
   PIN chain_out_data[12]
@@ -1505,7 +1505,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.416 215.946 64.44 ;
+        RECT  215.862 55.872 215.946 55.896 ;
     END
   END chain_out_data[12]
   PIN chain_out_data[13]
@@ -1513,7 +1513,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.704 215.946 64.728 ;
+        RECT  215.862 56.88 215.946 56.904 ;
     END
   END chain_out_data[13]
   PIN chain_out_data[14]
@@ -1521,7 +1521,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.224 215.946 64.248 ;
+        RECT  215.862 57.888 215.946 57.912 ;
     END
   END chain_out_data[14]
   PIN chain_out_data[15]
@@ -1529,7 +1529,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.744 215.946 63.768 ;
+        RECT  215.862 58.896 215.946 58.92 ;
     END
   END chain_out_data[15]
   PIN chain_out_data[16]
@@ -1537,7 +1537,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.936 215.946 63.96 ;
+        RECT  215.862 59.904 215.946 59.928 ;
     END
   END chain_out_data[16]
   PIN chain_out_data[17]
@@ -1545,7 +1545,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.592 215.946 62.616 ;
+        RECT  215.862 60.912 215.946 60.936 ;
     END
   END chain_out_data[17]
   PIN chain_out_data[18]
@@ -1553,7 +1553,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.072 215.946 63.096 ;
+        RECT  215.862 61.92 215.946 61.944 ;
     END
   END chain_out_data[18]
   PIN chain_out_data[19]
@@ -1561,7 +1561,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.016 215.946 62.04 ;
+        RECT  215.862 62.928 215.946 62.952 ;
     END
   END chain_out_data[19]
   PIN chain_out_data[1]
@@ -1569,7 +1569,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.76 215.946 65.784 ;
+        RECT  215.862 44.784 215.946 44.808 ;
     END
   END chain_out_data[1]
   PIN chain_out_data[20]
@@ -1577,7 +1577,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.208 215.946 62.232 ;
+        RECT  215.862 63.936 215.946 63.96 ;
     END
   END chain_out_data[20]
   PIN chain_out_data[21]
@@ -1585,7 +1585,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 61.536 215.946 61.56 ;
+        RECT  215.862 64.944 215.946 64.968 ;
     END
   END chain_out_data[21]
   PIN chain_out_data[22]
@@ -1593,7 +1593,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 59.328 215.946 59.352 ;
+        RECT  215.862 65.952 215.946 65.976 ;
     END
   END chain_out_data[22]
   PIN chain_out_data[23]
@@ -1601,7 +1601,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 58.368 215.946 58.392 ;
+        RECT  215.862 66.96 215.946 66.984 ;
     END
   END chain_out_data[23]
   PIN chain_out_data[24]
@@ -1609,7 +1609,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.376 215.946 65.4 ;
+        RECT  215.862 67.968 215.946 67.992 ;
     END
   END chain_out_data[24]
   PIN chain_out_data[25]
@@ -1617,7 +1617,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.8 215.946 64.824 ;
+        RECT  215.862 68.976 215.946 69 ;
     END
   END chain_out_data[25]
   PIN chain_out_data[26]
@@ -1625,7 +1625,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.664 215.946 65.688 ;
+        RECT  215.862 69.984 215.946 70.008 ;
     END
   END chain_out_data[26]
   PIN chain_out_data[27]
@@ -1633,7 +1633,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.952 215.946 65.976 ;
+        RECT  215.862 70.992 215.946 71.016 ;
     END
   END chain_out_data[27]
   PIN chain_out_data[28]
@@ -1641,7 +1641,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.568 215.946 65.592 ;
+        RECT  215.862 72 215.946 72.024 ;
     END
   END chain_out_data[28]
   PIN chain_out_data[29]
@@ -1649,7 +1649,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.552 215.946 63.576 ;
+        RECT  215.862 73.008 215.946 73.032 ;
     END
   END chain_out_data[29]
   PIN chain_out_data[2]
@@ -1657,7 +1657,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.88 215.946 62.904 ;
+        RECT  215.862 45.792 215.946 45.816 ;
     END
   END chain_out_data[2]
   PIN chain_out_data[30]
@@ -1665,7 +1665,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.28 215.946 65.304 ;
+        RECT  215.862 74.016 215.946 74.04 ;
     END
   END chain_out_data[30]
   PIN chain_out_data[31]
@@ -1673,7 +1673,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.784 215.946 62.808 ;
+        RECT  215.862 75.024 215.946 75.048 ;
     END
   END chain_out_data[31]
   PIN chain_out_data[32]
@@ -1681,7 +1681,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.088 215.946 65.112 ;
+        RECT  215.862 76.032 215.946 76.056 ;
     END
   END chain_out_data[32]
   PIN chain_out_data[33]
@@ -1689,7 +1689,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.472 215.946 65.496 ;
+        RECT  215.862 77.04 215.946 77.064 ;
     END
   END chain_out_data[33]
   PIN chain_out_data[34]
@@ -1697,7 +1697,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.512 215.946 64.536 ;
+        RECT  215.862 78.048 215.946 78.072 ;
     END
   END chain_out_data[34]
   PIN chain_out_data[35]
@@ -1705,7 +1705,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.168 215.946 63.192 ;
+        RECT  215.862 79.056 215.946 79.08 ;
     END
   END chain_out_data[35]
   PIN chain_out_data[36]
@@ -1713,7 +1713,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.32 215.946 64.344 ;
+        RECT  215.862 80.064 215.946 80.088 ;
     END
   END chain_out_data[36]
   PIN chain_out_data[37]
@@ -1721,7 +1721,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 66.336 215.946 66.36 ;
+        RECT  215.862 81.072 215.946 81.096 ;
     END
   END chain_out_data[37]
   PIN chain_out_data[38]
@@ -1729,7 +1729,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.608 215.946 64.632 ;
+        RECT  215.862 82.08 215.946 82.104 ;
     END
   END chain_out_data[38]
   PIN chain_out_data[39]
@@ -1737,7 +1737,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.36 215.946 63.384 ;
+        RECT  215.862 83.088 215.946 83.112 ;
     END
   END chain_out_data[39]
   PIN chain_out_data[3]
@@ -1745,7 +1745,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.496 215.946 62.52 ;
+        RECT  215.862 46.8 215.946 46.824 ;
     END
   END chain_out_data[3]
   PIN chain_out_data[40]
@@ -1753,7 +1753,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.128 215.946 64.152 ;
+        RECT  215.862 84.096 215.946 84.12 ;
     END
   END chain_out_data[40]
   PIN chain_out_data[41]
@@ -1761,7 +1761,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.976 215.946 63 ;
+        RECT  215.862 85.104 215.946 85.128 ;
     END
   END chain_out_data[41]
   PIN chain_out_data[42]
@@ -1769,7 +1769,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.84 215.946 63.864 ;
+        RECT  215.862 86.112 215.946 86.136 ;
     END
   END chain_out_data[42]
   PIN chain_out_data[43]
@@ -1777,7 +1777,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.112 215.946 62.136 ;
+        RECT  215.862 87.12 215.946 87.144 ;
     END
   END chain_out_data[43]
   PIN chain_out_data[44]
@@ -1785,7 +1785,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.4 215.946 62.424 ;
+        RECT  215.862 88.128 215.946 88.152 ;
     END
   END chain_out_data[44]
   PIN chain_out_data[45]
@@ -1793,7 +1793,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 61.632 215.946 61.656 ;
+        RECT  215.862 89.136 215.946 89.16 ;
     END
   END chain_out_data[45]
   PIN chain_out_data[46]
@@ -1801,7 +1801,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 59.424 215.946 59.448 ;
+        RECT  215.862 90.144 215.946 90.168 ;
     END
   END chain_out_data[46]
   PIN chain_out_data[47]
@@ -1809,7 +1809,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 58.944 215.946 58.968 ;
+        RECT  215.862 91.152 215.946 91.176 ;
     END
   END chain_out_data[47]
   PIN chain_out_data[4]
@@ -1817,7 +1817,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.304 215.946 62.328 ;
+        RECT  215.862 47.808 215.946 47.832 ;
     END
   END chain_out_data[4]
   PIN chain_out_data[5]
@@ -1825,7 +1825,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.456 215.946 63.48 ;
+        RECT  215.862 48.816 215.946 48.84 ;
     END
   END chain_out_data[5]
   PIN chain_out_data[6]
@@ -1833,7 +1833,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 64.896 215.946 64.92 ;
+        RECT  215.862 49.824 215.946 49.848 ;
     END
   END chain_out_data[6]
   PIN chain_out_data[7]
@@ -1841,7 +1841,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 63.264 215.946 63.288 ;
+        RECT  215.862 50.832 215.946 50.856 ;
     END
   END chain_out_data[7]
   PIN chain_out_data[8]
@@ -1849,7 +1849,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 65.184 215.946 65.208 ;
+        RECT  215.862 51.84 215.946 51.864 ;
     END
   END chain_out_data[8]
   PIN chain_out_data[9]
@@ -1857,7 +1857,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 62.688 215.946 62.712 ;
+        RECT  215.862 52.848 215.946 52.872 ;
     END
   END chain_out_data[9]
   PIN chain_out_last
@@ -1865,7 +1865,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 73.152 215.946 73.176 ;
+        RECT  215.862 42.768 215.946 42.792 ;
     END
   END chain_out_last
   PIN chain_out_valid
@@ -1873,7 +1873,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  215.862 72.864 215.946 72.888 ;
+        RECT  215.862 41.76 215.946 41.784 ;
     END
   END chain_out_valid
   PIN clk
@@ -1889,7 +1889,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.04 0 119.064 0.084 ;
+        RECT  96 0 96.024 0.084 ;
     END
   END res_empty
   PIN res_last
@@ -1897,7 +1897,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.824 0 121.848 0.084 ;
+        RECT  95.616 0 95.64 0.084 ;
     END
   END res_last
   PIN res_ready
@@ -1905,7 +1905,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.728 0 121.752 0.084 ;
+        RECT  94.656 0 94.68 0.084 ;
     END
   END res_ready
   PIN res_user[0]
@@ -1913,7 +1913,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.632 0 121.656 0.084 ;
+        RECT  94.464 0 94.488 0.084 ;
     END
   END res_user[0]
   PIN res_user[1]
@@ -1921,7 +1921,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.536 0 121.56 0.084 ;
+        RECT  95.136 0 95.16 0.084 ;
     END
   END res_user[1]
   PIN res_user[2]
@@ -1929,7 +1929,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.44 0 121.464 0.084 ;
+        RECT  95.712 0 95.736 0.084 ;
     END
   END res_user[2]
   PIN res_user[3]
@@ -1937,7 +1937,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.344 0 121.368 0.084 ;
+        RECT  94.176 0 94.2 0.084 ;
     END
   END res_user[3]
   PIN res_user[4]
@@ -1945,7 +1945,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.248 0 121.272 0.084 ;
+        RECT  95.232 0 95.256 0.084 ;
     END
   END res_user[4]
   PIN res_valid
@@ -1953,7 +1953,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.152 0 121.176 0.084 ;
+        RECT  94.848 0 94.872 0.084 ;
     END
   END res_valid
   PIN ring_capture
@@ -1961,7 +1961,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.04 0 95.064 0.084 ;
+        RECT  103.68 0 103.704 0.084 ;
     END
   END ring_capture
   PIN ring_clk
@@ -1969,7 +1969,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.136 0 95.16 0.084 ;
+        RECT  96.096 0 96.12 0.084 ;
     END
   END ring_clk
   PIN ring_in
@@ -1977,7 +1977,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.848 0 106.872 0.084 ;
+        RECT  106.368 0 106.392 0.084 ;
     END
   END ring_in
   PIN ring_out
@@ -1985,7 +1985,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.96 0 120.984 0.084 ;
+        RECT  109.824 0 109.848 0.084 ;
     END
   END ring_out
   PIN ring_rst_n
@@ -1993,7 +1993,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.864 0 120.888 0.084 ;
+        RECT  106.272 0 106.296 0.084 ;
     END
   END ring_rst_n
   PIN ring_shift
@@ -2001,7 +2001,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.28 0 113.304 0.084 ;
+        RECT  107.616 0 107.64 0.084 ;
     END
   END ring_shift
   PIN ring_update
@@ -2009,7 +2009,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.768 0 120.792 0.084 ;
+        RECT  107.04 0 107.064 0.084 ;
     END
   END ring_update
   PIN rst_n
@@ -2017,7 +2017,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.672 0 120.696 0.084 ;
+        RECT  106.176 0 106.2 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -2025,7 +2025,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.232 0 95.256 0.084 ;
+        RECT  96.192 0 96.216 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -2033,7 +2033,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.944 0 94.968 0.084 ;
+        RECT  95.904 0 95.928 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -2041,7 +2041,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.576 0 120.6 0.084 ;
+        RECT  120.672 0 120.696 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -2049,7 +2049,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.48 0 120.504 0.084 ;
+        RECT  121.824 0 121.848 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -2057,7 +2057,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.384 0 120.408 0.084 ;
+        RECT  121.728 0 121.752 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -2065,7 +2065,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.288 0 120.312 0.084 ;
+        RECT  121.632 0 121.656 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -2073,7 +2073,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.192 0 120.216 0.084 ;
+        RECT  121.536 0 121.56 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -2081,7 +2081,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.864 0 108.888 0.084 ;
+        RECT  95.328 0 95.352 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -2089,7 +2089,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.368 0 94.392 0.084 ;
+        RECT  94.56 0 94.584 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -2097,7 +2097,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.176 0 94.2 0.084 ;
+        RECT  94.368 0 94.392 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -2105,7 +2105,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.656 0 94.68 0.084 ;
+        RECT  95.424 0 95.448 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -2113,7 +2113,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.272 0 94.296 0.084 ;
+        RECT  95.04 0 95.064 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -2121,7 +2121,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.08 0 94.104 0.084 ;
+        RECT  94.752 0 94.776 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -2129,7 +2129,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.528 0 102.552 0.084 ;
+        RECT  96.576 0 96.6 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -2137,7 +2137,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.344 0 109.368 0.084 ;
+        RECT  107.52 0 107.544 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -2145,7 +2145,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.808 0 119.832 0.084 ;
+        RECT  113.28 0 113.304 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -2153,7 +2153,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.096 0 120.12 0.084 ;
+        RECT  121.44 0 121.464 0.084 ;
     END
   END scan_in[9]
   PIN scan_mode
@@ -2161,7 +2161,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120 0 120.024 0.084 ;
+        RECT  108.096 0 108.12 0.084 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -2169,7 +2169,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.752 0 94.776 0.084 ;
+        RECT  95.808 0 95.832 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -2177,7 +2177,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.904 0 119.928 0.084 ;
+        RECT  121.344 0 121.368 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -2185,7 +2185,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.712 0 119.736 0.084 ;
+        RECT  121.248 0 121.272 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -2193,7 +2193,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.616 0 119.64 0.084 ;
+        RECT  121.152 0 121.176 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -2201,7 +2201,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.52 0 119.544 0.084 ;
+        RECT  121.056 0 121.08 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -2209,7 +2209,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.424 0 119.448 0.084 ;
+        RECT  120.96 0 120.984 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -2217,7 +2217,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.328 0 119.352 0.084 ;
+        RECT  109.248 0 109.272 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -2225,7 +2225,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.328 0 95.352 0.084 ;
+        RECT  95.52 0 95.544 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -2233,7 +2233,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.56 0 94.584 0.084 ;
+        RECT  94.08 0 94.104 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -2241,7 +2241,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.464 0 94.488 0.084 ;
+        RECT  94.944 0 94.968 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -2249,7 +2249,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.848 0 94.872 0.084 ;
+        RECT  94.272 0 94.296 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -2257,7 +2257,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.776 0 103.8 0.084 ;
+        RECT  98.784 0 98.808 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -2265,7 +2265,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.176 0 106.2 0.084 ;
+        RECT  103.008 0 103.032 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -2273,7 +2273,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.056 0 121.08 0.084 ;
+        RECT  113.376 0 113.4 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -2281,7 +2281,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.232 0 119.256 0.084 ;
+        RECT  120.864 0 120.888 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -2289,7 +2289,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.136 0 119.16 0.084 ;
+        RECT  120.768 0 120.792 0.084 ;
     END
   END scan_out[9]
   PIN VSS
