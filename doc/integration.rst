@@ -385,14 +385,14 @@ power, stage-slack and fanout rows are excerpted in
      - VSS 1.12% (7.84 mV), VDD 0.91% (6.34 mV), against 3%
      - third pass, sign-off
    * - power at TT, full load (SRAMs an estimate)
-     - 48.2 mW: standard cells 18.2 mW (clock tree 4.8 mW), SRAMs 29.9 mW
-     - second pass, ``make reports``
+     - 49.0 mW: standard cells 19.1 mW (clock tree 5.6 mW), SRAMs 29.9 mW
+     - third pass, ``make reports``
    * - power at TT, idle (SRAMs an estimate)
-     - 31.9 mW: standard cells 2.0 mW (clock tree 1.3 mW), SRAMs 29.9 mW
-     - second pass, ``make reports``
+     - 32.0 mW: standard cells 2.1 mW (clock tree 1.4 mW), SRAMs 29.9 mW
+     - third pass, ``make reports``
    * - standard-cell power at SS, full load and idle
-     - 15.4 mW and 2.5 mW
-     - second pass, ``make reports``
+     - 16.1 mW and 2.6 mW
+     - third pass, ``make reports``
    * - power over the whole workload run at TT (estimate)
      - 62.4 mW, of it 45.3 mW SRAMs
      - third pass, sign-off

@@ -2,8 +2,7 @@ Report excerpts
 ===============
 
 This file is written by ``runs/reports_excerpt.py`` from the reports that ``make reports`` puts in
-``build/reports/``, so it is regenerated rather than edited. Run: second pass (layout of commit
-4b5234c).
+``build/reports/``, so it is regenerated rather than edited. Run: third pass, layout of f0bab81.
 
 Power
 -----
@@ -27,50 +26,50 @@ every cycle, with or without an access, so its idle figure is close to its full-
      - total
    * - TT
      - full load
-     - 7.650
-     - 5.766
-     - 4.819
-     - 18.235
-     - 0.101
+     - 7.649
+     - 5.804
+     - 5.640
+     - 19.093
+     - 0.098
      - 29.925
-     - 48.160
+     - 49.018
    * - TT
      - idle
-     - 0.112
+     - 0.107
      - 0.616
-     - 1.259
-     - 1.986
-     - 0.134
+     - 1.375
+     - 2.098
+     - 0.132
      - 29.876
-     - 31.862
+     - 31.973
    * - SS
      - full load
-     - 6.501
-     - 4.941
-     - 3.948
-     - 15.389
-     - 0.797
+     - 6.466
+     - 4.967
+     - 4.677
+     - 16.111
+     - 0.792
      - -
      - -
    * - SS
      - idle
-     - 0.665
+     - 0.627
      - 0.741
-     - 1.119
-     - 2.525
-     - 1.028
+     - 1.260
+     - 2.628
+     - 1.026
      - -
      - -
 
-Idle standard-cell power against full load: 10.89% at TT, 16.41% at SS (the specification's limit is
+Idle standard-cell power against full load: 10.99% at TT, 16.31% at SS (the specification's limit is
 15% at TT).
 
 Stage slack
 -----------
 
 Worst setup slack in ps of each selection-pipeline stage at SS in ``func``, with its endpoint.
-Spread 264.3 ps against the specification's 120 ps. Verdict: fail: stage 3 has no endpoint, stage 10
-has no endpoint, stage 18 has no endpoint, the stage slacks spread over 264.3 ps, more than 120 ps.
+Spread 165.7 ps against the specification's 120 ps. Verdict: fail: the stage slacks spread over
+165.7 ps, more than 120 ps.
 
 .. list-table::
    :header-rows: 1
@@ -81,85 +80,85 @@ has no endpoint, stage 18 has no endpoint, the stage slacks spread over 264.3 ps
      - worst endpoint
    * - 1
      - 151
-     - 11.1
-     - ``u_sel.u_argmax.sel_s1_key[72]$_DFF_P_/D``
+     - 44.5
+     - ``u_sel.u_argmax.sel_s1_key[9]$_DFF_P_/D``
    * - 2
      - 41
-     - 30.4
-     - ``u_sel.u_argmax.sel_s2_index[0]$_DFF_P_/D``
+     - 98.1
+     - ``u_sel.u_argmax.sel_s2_key[12]$_DFF_P_/D``
    * - 3
-     - 0
-     - -
-     - no register named ``sel_s3_``
+     - 53
+     - 75.3
+     - ``u_sel.u_argmax.sel_s3_max_onehot[11]$_SDFF_PP0_/D``
    * - 4
-     - 356
-     - 33.5
-     - ``u_sel.u_rsqrt.sel_s4_cross[19]$_DFFE_PP_/D``
+     - 347
+     - 8.5
+     - ``u_sel.u_rsqrt.sel_s4_cross[12]$_DFFE_PP_/D``
    * - 5
-     - 38
-     - 258.1
-     - ``u_sel.sel_s5_pivot_data$_SDFF_PP0_/D``
+     - 131
+     - 37.7
+     - ``u_sel.g_lane[1].u_lane.sel_s5_pivot_difference[15]$_DFF_P_/D``
    * - 6
-     - 1275
-     - -6.2
-     - ``u_sel.g_lane[0].u_lane.sel_s6_a_sum[15]$_SDFF_PN0__copy3/D``
+     - 1209
+     - -3.0
+     - ``u_sel.sel_s6_pivot_row[123]$_DFFE_PP_/D``
    * - 7
-     - 500
-     - 28.5
-     - ``u_sel.g_lane[1].u_lane.sel_s7_m3_carry[24]$_DFF_P_/D``
+     - 558
+     - 32.3
+     - ``u_sel.g_lane[1].u_lane.sel_s7_m1[19]$_DFF_P_/D``
    * - 8
-     - 304
-     - 159.1
-     - ``u_sel.g_lane[0].u_lane.sel_s8_acc_i_sum[32]$_DFFE_PP_/D``
+     - 300
+     - 117.4
+     - ``u_sel.g_lane[1].u_lane.sel_s8_acc_i_carry[9]$_DFFE_PP_/D``
    * - 9
      - 160
-     - 85.1
+     - 82.3
      - ``u_sel.g_lane[1].u_lane.sel_s9_acc_i[36]$_DFFE_PP_/D``
    * - 10
-     - 0
-     - -
-     - no register named ``sel_s10_``
+     - 76
+     - 114.8
+     - ``u_sel.g_lane[1].u_lane.sel_s10_e_q[1]$_SDFFCE_PP1P_/D``
    * - 11
      - 306
-     - 44.7
-     - ``u_sel.u_scale.g_queue[0].sel_s11_queue.entry_data[2][9]$_DFFE_PP_/D``
+     - 62.3
+     - ``u_sel.u_scale.g_queue[1].sel_s11_queue.entry_data[0][102]$_DFFE_PP_/D``
    * - 12
-     - 47
-     - 79.3
-     - ``u_sel.u_scale.sel_s12_e[8]$_DFFE_PP__copy1/D``
+     - 46
+     - 82.0
+     - ``u_sel.u_scale.sel_s12_e[5]$_DFFE_PP_/D``
    * - 13
      - 68
-     - 24.7
-     - ``u_sel.u_scale.sel_s13_scaled_sum[11]$_DFFE_PP_/D``
+     - 14.5
+     - ``u_sel.u_scale.sel_s13_scaled_sum[18]$_DFFE_PP_/D``
    * - 14
      - 69
-     - 120.1
+     - 162.7
      - ``u_sel.u_scale.sel_s14_scaled[30]$_DFFE_PP_/D``
    * - 15
-     - 80
-     - 225.3
-     - ``u_sel.u_scale.sel_s15_l[0]$_SDFFCE_PP1P__copy1/D``
+     - 142
+     - 61.5
+     - ``u_sel.u_scale.sel_s15_limit_sum[21]$_DFFE_PP_/D``
    * - 16
-     - 432
-     - 12.7
-     - ``u_sel.u_scale.sel_s16_limit_carry[24]$_DFFE_PP_/D``
+     - 405
+     - 55.2
+     - ``u_sel.u_scale.sel_s16_limit[30]$_DFFE_PP_/D``
    * - 17
      - 83
-     - 75.2
-     - ``u_sel.u_scale.sel_s17_magnitude[24]$_DFFE_PP_/D``
+     - 115.3
+     - ``u_sel.u_scale.sel_s17_magnitude[30]$_DFFE_PP_/D``
    * - 18
-     - 0
-     - -
-     - no register named ``sel_s18_``
+     - 21
+     - 88.4
+     - ``u_sel.u_scale.sel_s18_update_norm[8]$_SDFFCE_PP0P_/D``
    * - 19
-     - 576
-     - 234.3
-     - ``u_sel.sel_s19_norm[469]$_DFFE_PP_/D``
+     - 512
+     - 148.8
+     - ``u_sel.sel_s19_active[2]$_SDFFE_PP0P_/D``
 
 Fanout
 ------
 
-Sinks of every register output, counted through buffers and inverters: 9,869 registers, at most 32
+Sinks of every register output, counted through buffers and inverters: 9,917 registers, at most 32
 sinks, 0 over the limit of 32, 16 synchronizer and reset registers left out. Verdict: pass. The
 largest 5:
 
@@ -171,16 +170,16 @@ largest 5:
      - register
    * - 32
      - SDFHx1_ASAP7_75t_L
-     - ``u_gram.g_lane[0].u_lane.g_two_halves.row_operand[14]$_DFFE_PP_``
-   * - 32
-     - SDFHx1_ASAP7_75t_L
-     - ``u_gram.g_lane[1].u_lane.g_two_halves.row_operand[6]$_DFFE_PP_``
-   * - 32
-     - SDFHx1_ASAP7_75t_L
-     - ``u_gram.g_lane[1].u_lane.stream_word[0]$_DFFE_PP_``
+     - ``u_gram.g_lane[0].u_lane.stream_word[14]$_DFFE_PP_``
    * - 32
      - SDFHx1_ASAP7_75t_L
      - ``u_gram.g_lane[1].u_lane.stream_word[2]$_DFFE_PP_``
    * - 32
      - SDFHx1_ASAP7_75t_L
-     - ``u_gram.g_lane[3].u_lane.g_two_halves.row_operand[9]$_DFFE_PP_``
+     - ``u_gram.g_lane[2].u_lane.g_two_halves.row_operand[1]$_DFFE_PP_``
+   * - 32
+     - SDFHx1_ASAP7_75t_L
+     - ``u_gram.g_lane[4].u_lane.stream_word[14]$_DFFE_PP_``
+   * - 32
+     - SDFHx1_ASAP7_75t_L
+     - ``u_gram.g_lane[6].u_lane.g_two_halves.row_operand[6]$_DFFE_PP_``
