@@ -31,6 +31,14 @@ Flow
 Sign-off
 --------
 
+After the open items were renewed and the views copied, ``signoff run signoff/sus_node.toml -j 14
+--record`` on the same layout ended::
+
+  SIGNOFF OPEN sus_node (not signed off): 26 passed; open: rtl, slack, clocks, electrical;
+  not applicable: frozen, antenna, levels, record
+
+The first run, before that:
+
 The run ended ``SIGNOFF FAIL`` (25 passed; failed: electrical, rebuilt, record; open: rtl, slack,
 clocks). ``rebuilt`` and ``record`` failed because the committed views and ``runs/signoff.csv`` were
 still those of the second pass; the views were then copied from ``build/views/``. ``electrical`` was
