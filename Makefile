@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish early check-floorplan test signoff signoff-command clean-flow reports pin-map floorplan-picture
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish eco early check-floorplan test signoff signoff-command clean-flow reports pin-map floorplan-picture
 
 # MODEL AND BENCH
 cases:
@@ -56,6 +56,30 @@ check-floorplan: place
 clean-flow:
 	rm -rf $(WORK_HOME)
 
+# ECO
+# The ECO stage repairs what is left on the routed layout, with the sign-off parasitics of that
+# layout, and writes the final layout as the flow variant eco.
+FINAL = $(WORK_HOME)/results/asap7/sus_node/eco
+ECO_PARASITICS = build/eco/parasitics
+ECO = $(ORFS) FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics
+
+eco: finish
+	$(MAKE) $(FINAL)/6_final.gds
+
+# From a clean checkout, a target that needs the routed layout builds it first.
+$(RESULTS)/6_final.odb:
+	$(ORFS) finish
+
+$(ECO_PARASITICS)/parasitics/SS.spef: $(RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)
+
+$(FINAL)/6_final.odb $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_fill
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(ECO) do-6_report do-gds
+
 # CI AND SIGN-OFF
 test: test-model bench mutants place early check-floorplan
 
@@ -66,34 +90,34 @@ OWN_CHECKS = check-utilization check-slvt check-clock-tree check-scan check-rese
 own-checks: $(OWN_CHECKS)
 
 check-utilization:
-	$(CHECK)/utilization.tcl $(RESULTS)/2_1_floorplan.odb 54 2 $(RESULTS)/6_final.odb
+	$(CHECK)/utilization.tcl $(RESULTS)/2_1_floorplan.odb 54 2 $(FINAL)/6_final.odb
 
 check-slvt:
-	$(CHECK)/slvt_share.tcl $(RESULTS)/6_final.odb
+	$(CHECK)/slvt_share.tcl $(FINAL)/6_final.odb
 
 check-clock-tree:
-	$(CHECK)/clock_tree.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	$(CHECK)/clock_tree.tcl $(FINAL)/6_final.odb $(FINAL)/6_final.spef
 
 check-scan:
-	signoff/checks/scan_shift.py $(RESULTS)/6_final.odb
+	signoff/checks/scan_shift.py $(FINAL)/6_final.odb
 
 check-reset:
 	signoff/checks/reset_x.py design.json
 
 check-power:
-	signoff/checks/power_trace.py $(RESULTS)/6_final.odb --build build/checks/power
-	$(CHECK)/power_idle.tcl $(RESULTS)/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd $(RESULTS)/6_final.spef
+	signoff/checks/power_trace.py $(FINAL)/6_final.odb --build build/checks/power
+	$(CHECK)/power_idle.tcl $(FINAL)/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd $(FINAL)/6_final.spef
 
 check-fanout:
-	$(CHECK)/fanout.tcl $(RESULTS)/6_final.odb
+	$(CHECK)/fanout.tcl $(FINAL)/6_final.odb
 
 check-stage-slack:
-	$(CHECK)/stage_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	$(CHECK)/stage_slack.tcl $(FINAL)/6_final.odb $(FINAL)/6_final.spef
 
 # The power check writes the activity files that a planted fault of the sign-off command reads, so
 # it runs first. The sign-off command, the longest part, then starts beside the other own checks. Each part runs
 # to its end even when another fails, and the target fails if any does.
-signoff: finish
+signoff: eco
 	status=0; $(MAKE) check-power || status=1; \
 	$(MAKE) -k -j2 signoff-command $(filter-out check-power,$(OWN_CHECKS)) || status=1; \
 	exit $$status
@@ -103,8 +127,7 @@ signoff-command:
 
 # REPORTS
 # Stage slack, fanout and power of the final layout for the hand-off, the pin map of the integration
-# notes and the floorplan picture. The final layout is the routed one, since no ECO stage is in the flow.
-FINAL ?= $(RESULTS)
+# notes and the floorplan picture.
 REPORTS = build/reports
 ACTIVITY = build/checks/power
 REPORT_THREADS ?= 2

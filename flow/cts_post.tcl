@@ -1,5 +1,6 @@
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+source $::env(PROJECT_DIR)/flow/cts_leaves.tcl
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 

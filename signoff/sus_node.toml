@@ -2,10 +2,15 @@ include = "signoff/sus_node.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final layout is the ECO stage's. The ECO stage reads the parasitics of the routed layout,
+# which it gets with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/sus_node/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sus_node/base/6_final.odb"
-gds = "build/flow/results/asap7/sus_node/base/6_final.gds"
+odb = "build/flow/results/asap7/sus_node/$variant/6_final.odb"
+gds = "build/flow/results/asap7/sus_node/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -77,37 +82,37 @@ built = "build/views/sus_node_*.lib"
 [[fault]]
 name = "own_utilization"
 build = "signoff/checks/run_tcl.sh openroad tests/faults/thin_floorplan.tcl build/flow/results/asap7/sus_node/base/2_1_floorplan.odb"
-command = "signoff/checks/run_tcl.sh openroad signoff/checks/utilization.tcl build/flow/results/asap7/sus_node/base/2_1_floorplan.odb 54 2 build/flow/results/asap7/sus_node/base/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/utilization.tcl build/flow/results/asap7/sus_node/base/2_1_floorplan.odb 54 2 build/flow/results/asap7/sus_node/$variant/6_final.odb"
 says = "is not within 2 points of 54%"
-needs = ["build/flow/results/asap7/sus_node/base/2_1_floorplan.odb", "build/flow/results/asap7/sus_node/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sus_node/base/2_1_floorplan.odb", "build/flow/results/asap7/sus_node/$variant/6_final.odb"]
 
 [[fault]]
 name = "own_slvt_share"
-build = "signoff/checks/run_tcl.sh openroad tests/faults/slvt_heavy.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
-command = "signoff/checks/run_tcl.sh openroad signoff/checks/slvt_share.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/slvt_heavy.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/slvt_share.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
 says = "is over 35%"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb"]
 
 [[fault]]
 name = "own_clock_tree"
-build = "signoff/checks/run_tcl.sh openroad tests/faults/bypass_clock_tree.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
-command = "signoff/checks/run_tcl.sh openroad signoff/checks/clock_tree.tcl build/flow/results/asap7/sus_node/base/6_final.odb build/flow/results/asap7/sus_node/base/6_final.spef"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/bypass_clock_tree.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/clock_tree.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb build/flow/results/asap7/sus_node/$variant/6_final.spef"
 says = "clk has no clock tree"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb", "build/flow/results/asap7/sus_node/base/6_final.spef"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb", "build/flow/results/asap7/sus_node/$variant/6_final.spef"]
 
 [[fault]]
 name = "own_scan_shift_cut"
-build = "signoff/checks/run_tcl.sh openroad tests/faults/cut_scan_chain.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
-command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/base/6_final.odb"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/cut_scan_chain.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
+command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/$variant/6_final.odb"
 says = "chain 5 stops at net scan_en"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb"]
 
 [[fault]]
 name = "own_scan_shift_enable"
-build = "signoff/checks/run_tcl.sh openroad tests/faults/scan_enable_lost.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
-command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/base/6_final.odb"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/scan_enable_lost.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
+command = "signoff/checks/scan_shift.py build/flow/results/asap7/sus_node/$variant/6_final.odb"
 says = "chain 5 shifted"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb"]
 
 [[fault]]
 name = "own_reset_x"
@@ -117,17 +122,17 @@ says = "unknown after the resets: chain_out_valid"
 
 [[fault]]
 name = "own_fanout"
-build = "signoff/checks/run_tcl.sh openroad tests/faults/wide_register.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
-command = "signoff/checks/run_tcl.sh openroad signoff/checks/fanout.tcl build/flow/results/asap7/sus_node/base/6_final.odb"
+build = "signoff/checks/run_tcl.sh openroad tests/faults/wide_register.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/fanout.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb"
 says = "registers drive more than 32 sinks"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb"]
 
 [[fault]]
 name = "own_idle_power"
 build = "sh tests/faults/idle_as_full_load.sh build/checks/power"
-command = "signoff/checks/run_tcl.sh openroad signoff/checks/power_idle.tcl build/flow/results/asap7/sus_node/base/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd build/flow/results/asap7/sus_node/base/6_final.spef"
+command = "signoff/checks/run_tcl.sh openroad signoff/checks/power_idle.tcl build/flow/results/asap7/sus_node/$variant/6_final.odb build/checks/power/steady.vcd build/checks/power/idle.vcd build/flow/results/asap7/sus_node/$variant/6_final.spef"
 says = "of full load, more than 15%"
-needs = ["build/flow/results/asap7/sus_node/base/6_final.odb", "build/flow/results/asap7/sus_node/base/6_final.spef", "build/checks/power/steady.vcd", "build/checks/power/idle.vcd"]
+needs = ["build/flow/results/asap7/sus_node/$variant/6_final.odb", "build/flow/results/asap7/sus_node/$variant/6_final.spef", "build/checks/power/steady.vcd", "build/checks/power/idle.vcd"]
 
 [[fault]]
 name = "own_liberty_harness"
