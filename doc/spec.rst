@@ -529,6 +529,15 @@ Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
 within about 5% of the period before detailed routing starts. SLVT cells are at
 most 35% of all cells.
 
+Slew repair aims 10% under the 320 ps data pin limit, because routed wires came
+out up to 2.6% over it where global routing had them at the limit. After
+detailed routing an ECO stage (``make eco``) reads the sign-off parasitics of
+the routed layout at SS and FF and repairs slew, then setup and then hold, with
+5 ps margins since the parasitics are already the final ones. Only the changed
+cells are legalized, and their nets and the nets of their row neighbours are
+routed again. The ECO stage mends leftovers of a few picoseconds. A larger miss
+is traced to its cause in the flow or the RTL.
+
 No datapath register drives more than 32 sinks, counted through buffers and
 inverters. About 430 registers exceed that in the netlist: the Gram lane token
 and diagonal flags, the pivot broadcast, the multiplier operands of the lanes,
@@ -604,7 +613,11 @@ The tree uses only BUFx16f and BUFx12f, with leaf clusters of at most 24 sinks
 and 40 um and a buffer at least every 25 um of tree wire. Registers behind one
 fine gate often lie along a row, so a leaf net can span 50 to 77 um whatever the
 cluster size, and the weaker buffers and longer stubs of the stock settings left
-31 clock pins over 60 ps at SS. The tree is built to these figures at SS, with
+31 clock pins over 60 ps at SS. The tree builder also leaves a leaf buffer at
+its branch point, so a buffer that reaches more than 15 um to its farthest sink
+is moved to the middle of its sinks before timing repair. On the third pass's
+tree that moved 187 buffers and took the worst clock pin slew from 64.8 to
+52.7 ps at SS (placement parasitics) with the arrival range unchanged. The tree is built to these figures at SS, with
 placement parasitics:
 
 - every clock pin slew under 60 ps (the kit's limit, judged at TT),
