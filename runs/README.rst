@@ -158,3 +158,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0 judged (deck on 62 of 308 windows)
      - 15,791 (cells, taps and SRAMs)
      - third_pass.rst
+   * - stage balance, attempt 2 (second placement)
+     - 7cd5d69 and patch
+     - detailed placement
+     - +1.6
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 14,983
+     - stage_balance_attempt2.rst (not taken; stage spread 245.8 ps at placement)
