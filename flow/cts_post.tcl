@@ -20,3 +20,6 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# TREE FIGURES
+source $::env(PROJECT_DIR)/flow/cts_levels.tcl

@@ -12,6 +12,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/cts_leaves.tcl
+estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 set ::clock_tree_built 1
 source $::env(SUS_FLOW_SDC)
@@ -49,5 +51,6 @@ puts [format "CTS TRIAL %s: %d clk registers, arrival min %.1f, 1%% %.1f, mean %
   $::env(CTS_TRIAL_ARGS) $count [lindex $arrivals 0] [lindex $arrivals [expr { $count / 100 }]] $mean \
   [lindex $arrivals [expr { $count - $count / 100 - 1 }]] [lindex $arrivals end] [expr { sqrt($variance) }] \
   [tcl::mathfunc::max {*}$slews] $over_60 $over_50 $buffers]
+source $::env(PROJECT_DIR)/flow/cts_levels.tcl
 report_worst_slack -max
 report_worst_slack -min
