@@ -2,6 +2,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 source $::env(PROJECT_DIR)/flow/cts_leaves.tcl
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 
 # CONSTRAINTS AFTER THE TREE

@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/cts_leaves.tcl
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 set ::clock_tree_built 1
 source $::env(SUS_FLOW_SDC)
