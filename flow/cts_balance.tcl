@@ -1,9 +1,10 @@
 # LEVELS OF GATING
-# The tree builder balances the subtree of every clock gate on its own and then delays the
-# shallower ones by chains of delay buffers, with delays from its own characterization. Measured
-# with the flow's parasitics, the ungated registers came out 35 ps after those behind two gates.
-# Each subtree that holds registers but no further gate is moved here onto the mean register
-# arrival: a late one loses delay buffers above it, an early one gets buffers at its input pin.
+# The tree builder raises every subtree towards the latest one by its own estimate, which only the
+# ungated tree and the fine gates on the ungated clock reach, so the ungated registers came out
+# 35 ps after those behind two gates. Each subtree that holds registers but no further gate is
+# moved here onto the mean register arrival: a late one loses delay buffers of the tree builder,
+# an early one gets buffers at its input pin. The measure is repeated, since a removed buffer puts
+# its loads on the net above and moves the neighbours.
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set step_ps 20
@@ -154,7 +155,8 @@ foreach round {1 2 3} {
     dict set moves $pin [expr { round(($target - [mean_arrival $members]) / $step_ps) }]
   }
 
-  # Late subtrees: delay buffers above them, shared ones only where every subtree below is late
+  # Late subtrees: delay buffers above them, shared ones only where every subtree below is late.
+  # A buffer that shares its input net stays, since its loads would slow the tree net above it.
   set below [dict create]
   foreach pin [dict keys $moves] {
     set net [$pin getNet]
@@ -171,7 +173,8 @@ foreach round {1 2 3} {
     foreach pin $pins {
       set least [expr { min($least, [dict get $moves $pin]) }]
     }
-    if { $least < 0 && [covered [output_net $buffer] $moves] } {
+    set input [[$buffer findITerm A] getNet]
+    if { $least < 0 && [llength [clock_loads $input]] == 1 && [covered [output_net $buffer] $moves] } {
       foreach pin $pins {
         dict incr moves $pin
       }
