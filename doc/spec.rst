@@ -604,13 +604,27 @@ The tree uses only BUFx16f and BUFx12f, with leaf clusters of at most 24 sinks
 and 40 um and a buffer at least every 25 um of tree wire. Registers behind one
 fine gate often lie along a row, so a leaf net can span 50 to 77 um whatever the
 cluster size, and the weaker buffers and longer stubs of the stock settings left
-31 clock pins over 60 ps at SS. The tree is built to these figures at SS, with
-placement parasitics:
+31 clock pins over 60 ps at SS.
+
+The tree builder balances the subtree of each clock gate on its own and then
+raises the other subtrees towards the latest one, which it estimates at 510 ps
+while most registers behind two gates arrive near 470 ps. The ungated register
+tree and the three fine gates on the ungated clock sit behind chains of delay
+buffers and reach that figure, so the ungated registers came out 35 ps after
+those behind two gates. After the build, and before the SRAM feed, every
+subtree that holds registers and no further gate is therefore moved onto the
+mean register arrival. A late subtree loses delay buffers of the tree builder
+on its own trunk, or above it where such a buffer is alone on its input net and
+every subtree below it is late too. An early one gets BUFx12f buffers at its
+input pin. Each buffer moves a subtree by about 20 ps, and the arrivals are
+measured again after each of three rounds.
+
+The tree is built to these figures at SS, with placement parasitics:
 
 - every clock pin slew under 60 ps (the kit's limit, judged at TT),
-- the clk register arrivals within about 100 ps of each other (sigma about
-  13 ps), where the ungated and once-gated registers lie deepest and the
-  registers behind a coarse and a fine gate earliest,
+- the mean arrivals of the ungated registers, of those behind one gate and of
+  those behind a coarse and a fine gate within 10 ps of each other, with a
+  sigma of about 10 ps over all clk registers,
 - every port register within 47 ps (5% of the period) of the mean arrival,
   which the port budgets count from,
 - each SRAM 40 ps ahead of the mean register arrival.

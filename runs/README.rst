@@ -158,3 +158,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0 judged (deck on 62 of 308 windows)
      - 15,791 (cells, taps and SRAMs)
      - third_pass.rst
+   * - clock skew between gating levels
+     - ea85d8f, on the third pass's placed database
+     - clock tree and repair
+     - +2.2 (flow, placement estimate)
+     - 0.00 (flow)
+     - +14.2 (flow, after 6,277 hold buffers)
+     - not run
+     - not run
+     - 10,659 (standard cells only)
+     - clock_skew_trial.rst (level means 508.1, 488.0, 472.6 to 488.6, 483.1, 480.2 ps)
