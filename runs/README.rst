@@ -168,6 +168,16 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,983
      - stage_balance_attempt2.rst (not taken; stage spread 245.8 ps at placement)
+   * - stage balance, attempt 3
+     - 7cd5d69 and patch
+     - detailed placement
+     - +7.8
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 14,953
+     - stage_balance_attempt3.rst (not taken; stage spread 337.1 ps at placement)
    * - clock skew between gating levels
      - ea85d8f, on the third pass's placed database
      - clock tree and repair
