@@ -336,7 +336,9 @@ Views
      - GDS, netlists, SPEF and SDC in ``build/views/``
 
 The views are rebuilt from a clean checkout with ``make signoff``, which runs
-the flow to the final layout, and then ``make views``. ``make reports``,
+the flow to the final layout, and then ``make views``. The final layout is the
+one that the ECO stage writes after detailed routing (flow variant ``eco``,
+``build/flow/results/asap7/sus_node/eco/``). ``make reports``,
 ``make pin-map`` and ``make floorplan-picture`` renew the reports, the pin map
 of these notes and the floorplan picture from the same layout. Their ``FINAL``
 variable names the folder that holds ``6_final.odb``, ``6_final.spef`` and the
