@@ -124,71 +124,42 @@ foreach inst [$block getInsts] {
 log_cmd global_route -start_incremental
 
 # CLOCK SLEW LEFTOVERS
-# Moving a leaf buffer to the middle of its sinks left routed leaves of 24 sinks and 140 um of M2
-# and M3 over the limit, so such a leaf is split. The half of its sinks along the leaf's longer
-# axis that holds the last one moves to a copy of the buffer, driven from the same net, and each
-# buffer is placed at the middle of its own sinks.
+# A leaf buffer that the tree builder left at one end of a long cluster moves to the middle of its
+# sinks, which shortens the longest wire from it, and takes the strongest tree buffer.
 set slow_leaves {}
 foreach pin [slow_clock_pins] {
   dict incr slow_leaves [get_full_name [get_net -of_objects $pin]]
 }
-set tree_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set tree_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set clock_moves {}
-set split_index 0
-
-proc middle { sinks master } {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2 }] \
-    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2 }]]
-}
-
 dict for {name count} $slow_leaves {
   set net [$block findNet $name]
   set driver ""
-  set sinks {}
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
     } else {
       lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2 } {
-    puts "Clock net $name has $count pins over the limit and no buffer to split."
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    puts "Clock net $name has $count pins over the limit and no buffer to move."
     continue
   }
-  if { [[$driver getMaster] getName] ne [$tree_master getName] } {
-    replace_cell [$driver getName] [$tree_master getName]
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2 }]
+  puts "Clock net $name: $count pins over the limit, [$driver getName]\
+    ([[$driver getMaster] getName]) moves from [$driver getLocation] to $x $y"
+  if { [[$driver getMaster] getName] ne $tree_buffer } {
+    replace_cell [$driver getName] $tree_buffer
   }
-
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr { [llength $sinks] / 2 }]
-  set kept [lrange $sinks 0 [expr { $half - 1 }]]
-  set split [lrange $sinks $half end]
-
-  set copy [odb::dbInst_create $block $tree_master "clkbuf_eco_split_$split_index"]
-  set copy_net [odb::dbNet_create $block "clknet_eco_split_$split_index"]
-  incr split_index
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach sink $split {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $driver setLocation {*}[middle $kept $tree_master]
-  $copy setLocation {*}[middle $split $tree_master]
-  $copy setPlacementStatus PLACED
-  lappend clock_moves [$driver getName] [$copy getName]
-  puts "Clock net $name: $count pins over the limit, [llength $split] of [llength $sinks] sinks\
-    move to [$copy getName] at [$copy getLocation], [$driver getName] moves to [$driver getLocation]"
+  $driver setLocation $x $y
+  lappend clock_moves [$driver getName]
 }
 
 # DATA SLEW AND CAPACITANCE
