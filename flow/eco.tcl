@@ -296,8 +296,18 @@ for {set attempt 1} {1} {incr attempt} {
 # ANTENNAS
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # EXTRACTION
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# Extraction rewrites the wires of the database, and a layout written after it lost via end caps
+# (17,979 V1 enclosure and 6,000 corner spacing errors at sign-off), so it runs only after the
+# final layout is written. The kit has one set of extraction rules, so both corners read the same SPEF.
 set spef $::env(OBJECTS_DIR)/6_eco.spef
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -307,11 +317,3 @@ foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $spef
 }
 report_state "after"
-
-# FILL AND SUPPLIES
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
