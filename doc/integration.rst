@@ -6,8 +6,9 @@ in a row from west to east, with node 0 as head and node 7 as tail, and every
 node is the same hard block. The function and the port rules are in the
 specification and the interface specification.
 
-The block is **not signed off** (section "Open items"). Figures that depend on
-the layout come from the third pass (layout of commit f0bab81) and are
+The block is **not signed off** (section "Open items"). This is release 1.0.
+Figures that depend on the layout come from the release run (routed layout of
+commit 9181094) and are
 collected in the table of section "Layout figures", so that a later run only
 has to renew that table, the pin map and the report excerpt.
 
@@ -348,7 +349,7 @@ other final files.
 Layout figures
 --------------
 
-Every row comes from the third pass (layout of commit f0bab81), except where
+Every row comes from the release run (routed layout of commit 9181094), except where
 the source column names the constraints. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
@@ -363,47 +364,47 @@ power, stage-slack and fanout rows are excerpted in
      - 215.946 x 133.920 um, fixed since RTL freeze
      - floorplan (constraints)
    * - ``clk`` insertion delay, least to most
-     - SS 346.9 to 508.6 ps, FF 198.6 to 299.4 ps
-     - third pass, ``clock_tree.tcl``
+     - SS 327.9 to 474.2 ps, FF 192.9 to 275.3 ps
+     - release run, ``clock_tree.tcl``
    * - ``ring_clk`` insertion delay, least to most
-     - SS 149.1 to 199.0 ps, FF 85.7 to 114.5 ps
-     - third pass, ``clock_tree.tcl``
+     - SS 149.6 to 196.8 ps, FF 86.3 to 116.3 ps
+     - release run, ``clock_tree.tcl``
    * - mean ``clk`` arrival at the port registers
-     - SS 423.9 ps, TT 313.9 ps, FF 254.2 ps
-     - third pass, sign-off
+     - SS 399.9 ps, TT 295.1 ps, FF 238.5 ps
+     - release run, sign-off
    * - mean ``ring_clk`` arrival at the port registers
      - SS 169.2 ps, TT 126.0 ps, FF 103.5 ps
      - third pass, sign-off
    * - port registers from the mean arrival, worst
-     - 40.0 ps against 47 ps
-     - third pass, sign-off
+     - 27.3 ps against 47 ps
+     - release run, sign-off
    * - setup slack, ``func``
-     - SS -37.1 ps (11 endpoints), TT +115.1 ps, FF +174.3 ps
-     - third pass, sign-off
+     - SS -30.3 ps (13 endpoints), TT +110.5 ps, FF +165.5 ps
+     - release run, sign-off
    * - hold slack, both modes
-     - SS +22.1 ps, TT +14.9 ps, FF +4.5 ps
-     - third pass, sign-off
+     - SS +32.8 ps, TT +20.0 ps, FF +0.6 ps
+     - release run, sign-off
    * - static IR drop (estimate)
-     - VSS 1.12% (7.84 mV), VDD 0.91% (6.34 mV), against 3%
-     - third pass, sign-off
+     - VSS 1.06% (7.45 mV), VDD 1.25% (8.77 mV), against 3%
+     - release run, sign-off
    * - power at TT, full load (SRAMs an estimate)
-     - 49.0 mW: standard cells 19.1 mW (clock tree 5.6 mW), SRAMs 29.9 mW
-     - third pass, ``make reports``
+     - 49.2 mW: standard cells 19.3 mW (clock tree 5.8 mW), SRAMs 29.9 mW
+     - release run, ``make reports``
    * - power at TT, idle (SRAMs an estimate)
-     - 32.0 mW: standard cells 2.1 mW (clock tree 1.4 mW), SRAMs 29.9 mW
-     - third pass, ``make reports``
+     - 31.9 mW: standard cells 2.1 mW (clock tree 1.3 mW), SRAMs 29.9 mW
+     - release run, ``make reports``
    * - standard-cell power at SS, full load and idle
-     - 16.1 mW and 2.6 mW
-     - third pass, ``make reports``
+     - 16.3 mW and 2.6 mW
+     - release run, ``make reports``
    * - power over the whole workload run at TT (estimate)
-     - 62.4 mW, of it 45.3 mW SRAMs
-     - third pass, sign-off
+     - 62.6 mW, of it 45.3 mW SRAMs
+     - release run, sign-off
    * - datapath register fanout, worst
      - 32 sinks, none over 32
-     - third pass, ``fanout.tcl``
+     - release run, ``fanout.tcl``
    * - selection stage slack, spread
-     - 165.7 ps against 120 ps
-     - third pass, ``stage_slack.tcl``
+     - 237.9 ps against 120 ps
+     - release run, ``stage_slack.tcl``
 
 The two power totals differ in their SRAM share. The report of
 ``make reports`` takes the SRAM power from the SRAM models alone, which charge
@@ -428,16 +429,19 @@ only, and are therefore estimates:
 Open items
 ----------
 
-The following are not signed off on the third pass, and each stands in
-``signoff/pending`` with its figure.
+The following are not signed off on the release layout, and each stands in
+``signoff/pending`` with its figure, except the routing item, which fails.
 
-- Setup at SS in ``func``: -37.1 ps on 11 endpoints, the ``ch_data`` inputs
-  into ``u_chw.head_data`` through their hold buffers.
-- Data pin slew: 320.1 ps at SS on one pin and 328.3 ps at FF on 14 pins
-  against 320 ps.
-- Clock pin slew at TT: 73.2 ps against 60 ps on 19 of 9,933 pins.
+- Setup at SS in ``func``: -30.3 ps on 13 endpoints, the round start of stage 4
+  and the coefficient read into stage 6.
+- Data pin slew: up to 372.8 ps at SS and 396.2 ps at FF against 320 ps on 30
+  pins, the loads of three nets.
+- Clock pin slew at TT: 78.5 ps against 60 ps on 9 of 9,933 pins.
+- One M3 corner spacing between a clock leaf and a signal net (routing check).
 - Comparison of the final netlist with the RTL: the sign-off command loses
   register partners once the fanout copies are in the netlist. Equivalence with
   the synthesized netlist and the gate-level bench pass.
-- Stage slack of the selection pipeline: the stages spread over 165.7 ps
+- Stage slack of the selection pipeline: the stages spread over 237.9 ps
   against 120 ps.
+- The SS timing model differs from flat timing by up to 10.95 ps on three
+  output setup slacks, against our own tolerance of 10 ps.

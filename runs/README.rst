@@ -178,6 +178,26 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,953
      - stage_balance_attempt3.rst (not taken; stage spread 337.1 ps at placement)
+   * - release run 1.0, routed layout (release layout)
+     - 9181094
+     - detailed route, sign-off
+     - -30.3 (13 endpoints, sign-off)
+     - -0.157
+     - +32.8 (SS), +0.6 (FF)
+     - 0
+     - 0 judged; routing check: 1 M3 corner spacing
+     - 15,730 (cells, taps and SRAMs)
+     - release_1_0.rst
+   * - release run 1.0, ECO stage (not taken)
+     - 9181094
+     - ECO route, sign-off
+     - -19.4 (10 endpoints, sign-off)
+     - -0.083
+     - +31.3 (ECO extraction)
+     - 0
+     - fail (17,979 V1.M2.EN.2 and more)
+     - 15,731
+     - release_1_0.rst (layout written after extraction)
    * - clock skew between gating levels
      - ea85d8f, on the third pass's placed database
      - clock tree and repair

@@ -2,7 +2,8 @@ Report excerpts
 ===============
 
 This file is written by ``runs/reports_excerpt.py`` from the reports that ``make reports`` puts in
-``build/reports/``, so it is regenerated rather than edited. Run: third pass, layout of f0bab81.
+``build/reports/``, so it is regenerated rather than edited. Run: release run 1.0, commit 9181094,
+routed layout.
 
 Power
 -----
@@ -26,50 +27,50 @@ every cycle, with or without an access, so its idle figure is close to its full-
      - total
    * - TT
      - full load
-     - 7.649
-     - 5.804
-     - 5.640
-     - 19.093
-     - 0.098
+     - 7.669
+     - 5.809
+     - 5.823
+     - 19.301
+     - 0.099
      - 29.925
-     - 49.018
+     - 49.226
    * - TT
      - idle
-     - 0.107
+     - 0.106
      - 0.616
-     - 1.375
-     - 2.098
+     - 1.329
+     - 2.051
      - 0.132
      - 29.876
-     - 31.973
+     - 31.927
    * - SS
      - full load
-     - 6.466
-     - 4.967
-     - 4.677
-     - 16.111
-     - 0.792
+     - 6.484
+     - 4.972
+     - 4.822
+     - 16.279
+     - 0.795
      - -
      - -
    * - SS
      - idle
      - 0.627
      - 0.741
-     - 1.260
-     - 2.628
-     - 1.026
+     - 1.225
+     - 2.593
+     - 1.031
      - -
      - -
 
-Idle standard-cell power against full load: 10.99% at TT, 16.31% at SS (the specification's limit is
+Idle standard-cell power against full load: 10.63% at TT, 15.93% at SS (the specification's limit is
 15% at TT).
 
 Stage slack
 -----------
 
 Worst setup slack in ps of each selection-pipeline stage at SS in ``func``, with its endpoint.
-Spread 165.7 ps against the specification's 120 ps. Verdict: fail: the stage slacks spread over
-165.7 ps, more than 120 ps.
+Spread 237.9 ps against the specification's 120 ps. Verdict: fail: the stage slacks spread over
+237.9 ps, more than 120 ps.
 
 .. list-table::
    :header-rows: 1
@@ -80,80 +81,80 @@ Spread 165.7 ps against the specification's 120 ps. Verdict: fail: the stage sla
      - worst endpoint
    * - 1
      - 151
-     - 44.5
-     - ``u_sel.u_argmax.sel_s1_key[9]$_DFF_P_/D``
+     - 46.2
+     - ``u_sel.u_argmax.sel_s1_key[122]$_DFF_P_/D``
    * - 2
      - 41
-     - 98.1
+     - 94.6
      - ``u_sel.u_argmax.sel_s2_key[12]$_DFF_P_/D``
    * - 3
      - 53
-     - 75.3
+     - 91.6
      - ``u_sel.u_argmax.sel_s3_max_onehot[11]$_SDFF_PP0_/D``
    * - 4
      - 347
-     - 8.5
-     - ``u_sel.u_rsqrt.sel_s4_cross[12]$_DFFE_PP_/D``
+     - -30.3
+     - ``u_sel.u_rsqrt.sel_s4_cross[33]$_DFFE_PP_/D``
    * - 5
      - 131
-     - 37.7
+     - 27.5
      - ``u_sel.g_lane[1].u_lane.sel_s5_pivot_difference[15]$_DFF_P_/D``
    * - 6
      - 1209
-     - -3.0
-     - ``u_sel.sel_s6_pivot_row[123]$_DFFE_PP_/D``
+     - -2.9
+     - ``u_sel.g_lane[1].u_lane.sel_s6_a_sum_low[11]$_SDFF_PN0_/D``
    * - 7
      - 558
-     - 32.3
-     - ``u_sel.g_lane[1].u_lane.sel_s7_m1[19]$_DFF_P_/D``
+     - 37.6
+     - ``u_sel.g_lane[1].u_lane.sel_s7_m3[49]$_DFF_P_/D``
    * - 8
      - 300
-     - 117.4
-     - ``u_sel.g_lane[1].u_lane.sel_s8_acc_i_carry[9]$_DFFE_PP_/D``
+     - 207.6
+     - ``u_sel.g_lane[1].u_lane.sel_s8_acc_i_carry[8]$_DFFE_PP_/D``
    * - 9
      - 160
-     - 82.3
+     - 75.4
      - ``u_sel.g_lane[1].u_lane.sel_s9_acc_i[36]$_DFFE_PP_/D``
    * - 10
      - 76
-     - 114.8
+     - 80.3
      - ``u_sel.g_lane[1].u_lane.sel_s10_e_q[1]$_SDFFCE_PP1P_/D``
    * - 11
      - 306
-     - 62.3
-     - ``u_sel.u_scale.g_queue[1].sel_s11_queue.entry_data[0][102]$_DFFE_PP_/D``
+     - 41.8
+     - ``u_sel.u_scale.g_queue[1].sel_s11_queue.entry_data[0][98]$_DFFE_PP_/D``
    * - 12
      - 46
-     - 82.0
+     - 106.5
      - ``u_sel.u_scale.sel_s12_e[5]$_DFFE_PP_/D``
    * - 13
      - 68
-     - 14.5
+     - 24.4
      - ``u_sel.u_scale.sel_s13_scaled_sum[18]$_DFFE_PP_/D``
    * - 14
      - 69
-     - 162.7
+     - 149.2
      - ``u_sel.u_scale.sel_s14_scaled[30]$_DFFE_PP_/D``
    * - 15
      - 142
-     - 61.5
+     - 113.1
      - ``u_sel.u_scale.sel_s15_limit_sum[21]$_DFFE_PP_/D``
    * - 16
      - 405
-     - 55.2
-     - ``u_sel.u_scale.sel_s16_limit[30]$_DFFE_PP_/D``
+     - 78.2
+     - ``u_sel.g_lane[0].u_lane.sel_s16_write_queue.entry_data[0][40]$_DFFE_PP_/D``
    * - 17
      - 83
-     - 115.3
+     - 107.9
      - ``u_sel.u_scale.sel_s17_magnitude[30]$_DFFE_PP_/D``
    * - 18
      - 21
-     - 88.4
-     - ``u_sel.u_scale.sel_s18_update_norm[8]$_SDFFCE_PP0P_/D``
+     - 54.4
+     - ``u_sel.u_scale.sel_s18_update_norm[9]$_SDFFCE_PP0P_/D``
    * - 19
      - 512
-     - 148.8
-     - ``u_sel.sel_s19_active[2]$_SDFFE_PP0P_/D``
+     - 95.2
+     - ``u_sel.sel_s19_active[1]$_SDFFE_PP0P_/D``
 
 Fanout
 ------
