@@ -95,7 +95,8 @@ wires of the database: the DEF then carries paths such as ``VIA23 ( 152760 * ) (
 whose end caps are lost. A probe confirmed the cause without any routing: the third pass's layout,
 taken through only the tail of the ECO stage (fillers off, extraction, fillers, write), failed the
 same check with 134 shapes missing at the same kind of places, and the same tail with the layout
-written before the extraction passed ``lvs``. ``flow/eco.tcl`` now writes the layout first. The ECO
+written before the extraction passed ``lvs`` and ``routing`` (``signoff run --only lvs,routing``
+with its own output folder). ``flow/eco.tcl`` now writes the layout first. The ECO
 stage was not run again with that order, because its route takes about 75 minutes.
 
 The same sign-off run gave, for the ECO layout: setup at SS -19.4 ps on 10 endpoints (TNS
