@@ -17,7 +17,11 @@ read_spef $::env(SPEF)
 # loads aside, but a load that the timer has once seen stays in the reduced parasitics of the port
 # nets, and every output table would count it twice. The port budgets are read before the clocks
 # propagate, so they carry no reference pin and can be replaced below.
-proc set_driving_cell {args} {}
+rename set_driving_cell sdc_set_driving_cell
+set held_drives {}
+proc set_driving_cell {args} {
+  lappend ::held_drives $args
+}
 rename set_load sdc_set_load
 set held_loads {}
 proc set_load {args} {
@@ -53,6 +57,50 @@ foreach line $lines {
 
 proc ps {seconds} {
   return [format %.5f [sta::time_sta_ui $seconds]]
+}
+
+# DRIVING CELLS
+# The values are measured with the driving cells of func.sdc, as sign-off times the block: the slow
+# edge of the clock port's driver slows the first clock buffer, by about 11 ps at SS. Measured with
+# an ideal edge, as write_timing_model does, the clock-to-output arcs came out that much early
+# against flat timing. The top adds its own driver's delay at each pin, so that delay is taken out
+# of every value that starts at a port. The model thus holds the block at the port slews of
+# func.sdc's driving cells; a top that drives a port with a sharper edge gets the block's paths from
+# that port up to that much earlier than the model says.
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+foreach arguments $held_drives {
+  set_driving_cell {*}$arguments
+}
+
+# The driver's delay into each input pin of the model, as a top computes it: flow/views_drive.tcl
+# times the model just written, driven by the driving cells of func.sdc. In flat timing the same
+# driver sees the port's wire inside the block as well; that wire's share stays in the arcs.
+set drive_table [file join $work drive_$corner.tsv]
+file delete $drive_table
+exec env CORNER=$corner RAW_LIBERTY=$raw_liberty DRIVE_TABLE=$drive_table \
+  sta -no_init -exit [file join [file dirname [info script]] views_drive.tcl] >@ stdout 2>@ stderr
+set drives {}
+set file [open $drive_table]
+foreach line [split [string trim [read $file]] \n] {
+  lassign [split $line \t] name edge side delay
+  dict set drives $name $edge $side $delay
+}
+close $file
+if {![dict size $drives]} {
+  error "$drive_table holds no driver delays"
+}
+
+# The driver's delay into a port, for one edge at the port and one side; a clock's own port when a
+# clock is named.
+proc port_delay {name edge side {clock ""}} {
+  if {$clock ne ""} {
+    set name [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  }
+  if {![dict exists $::drives $name $edge $side]} {
+    error "no driver delay for port $name"
+  }
+  return [dict get $::drives $name $edge $side]
 }
 
 # The path end of least slack among the checks of one clock.
@@ -92,8 +140,9 @@ dict for {pin groups} $arcs {
       if {$end eq ""} {
         continue
       }
-      set data [$end data_arrival_time]
-      set latency [$end target_clk_delay]
+      set capture [expr {$side eq "max" ? "min" : "max"}]
+      set data [expr {[$end data_arrival_time] - [port_delay $pin $edge $side]}]
+      set latency [expr {[$end target_clk_delay] - [port_delay {} rise $capture $clock]}]
       if {$side eq "max"} {
         set margin [expr {$data - $latency + [$end margin]}]
       } else {
@@ -127,7 +176,8 @@ dict for {pin groups} $arcs {
       if {$end eq ""} {
         error "no path from $clock to $pin"
       }
-      dict set arrivals $pin $edge [ps [$end data_arrival_time]]
+      dict set arrivals $pin $edge \
+        [ps [expr {[$end data_arrival_time] - [port_delay {} rise $output_side $clock]}]]
     }
   }
 }
@@ -145,7 +195,8 @@ foreach pin [all_registers -clock_pins] {
         if {$path eq "NULL"} {
           continue
         }
-        set latency [ps [expr {[$path arrival] - [$clock time $edge]}]]
+        set latency [ps [expr {[$path arrival] - [$clock time $edge] \
+          - [port_delay {} $edge $side $name]}]]
         if {![dict exists $tree $name $edge $side]
             || ($side eq "min" && $latency < [dict get $tree $name $edge $side])
             || ($side eq "max" && $latency > [dict get $tree $name $edge $side])} {

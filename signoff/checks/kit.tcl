@@ -153,6 +153,49 @@ proc take_option {option} {
   return $value
 }
 
+# MODEL WRAPPER
+# Reads a netlist around one instance u_node of a Liberty model's cell, each port wired to a top port
+# of the same name, and links it as the module top. Used with OpenSTA alone.
+proc link_model_wrapper {cell top path} {
+  set names {}
+  set declarations {}
+  set connections {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    set direction [sta::liberty_port_direction $port]
+    if {$direction ni {input output}} {
+      continue
+    }
+    set name [$port name]
+    set range ""
+    if {[$port is_bus]} {
+      set bits {}
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        regexp {\[(\d+)\]$} [[$members next] name] -> bit
+        lappend bits $bit
+      }
+      $members finish
+      set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    }
+    lappend names $name
+    lappend declarations "  $direction $range$name;"
+    lappend connections "    .$name\($name\)"
+  }
+  $ports finish
+  set file [open $path w]
+  puts $file "module $top ([join $names {, }]);"
+  puts $file [join $declarations \n]
+  puts $file "  [get_name $cell] u_node ("
+  puts $file [join $connections ",\n"]
+  puts $file "  );"
+  puts $file "endmodule"
+  close $file
+  read_verilog $path
+  link_design $top
+}
+
 # TABLE FILES
 proc write_table {path lines} {
   set file [open $path w]

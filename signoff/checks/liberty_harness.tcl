@@ -10,10 +10,11 @@ if {[llength $argv] != 2} {
   error "usage: liberty_harness.tcl LIBERTY TABLE"
 }
 lassign $argv liberty_path table_path
-# The model takes its clock pins as a lumped load with an ideal edge, while sign-off drives the clock
-# ports through BUFx4 and the resistance of the clock nets. The clock reaches a register up to 9 ps
-# apart in the two, and port slacks move by as much.
-set tolerance_ps 10.0
+# The models are measured with sign-off's driving cells, and the driver's delay into each lumped pin
+# is taken out of their values, so a model agrees with flat timing up to the interpolation of its
+# output tables: within 0.01 ps on the release layout. Measured with an ideal edge, as before, the
+# clock-to-output arcs were up to 11 ps early.
+set tolerance_ps 2.0
 
 # FLAT TIMING
 require_file $table_path
@@ -55,45 +56,7 @@ set cell [get_lib_cells -quiet */sus_node]
 if {[llength $cell] != 1} {
   error "$liberty_path has no cell sus_node"
 }
-set names {}
-set declarations {}
-set connections {}
-set ports [[lindex $cell 0] liberty_port_iterator]
-while {[$ports has_next]} {
-  set port [$ports next]
-  set direction [sta::liberty_port_direction $port]
-  if {$direction ni {input output}} {
-    continue
-  }
-  set name [$port name]
-  set range ""
-  if {[$port is_bus]} {
-    set bits {}
-    set members [$port member_iterator]
-    while {[$members has_next]} {
-      regexp {\[(\d+)\]$} [[$members next] name] -> bit
-      lappend bits $bit
-    }
-    $members finish
-    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
-  }
-  lappend names $name
-  lappend declarations "  $direction $range$name;"
-  lappend connections "    .$name\($name\)"
-}
-$ports finish
-
-set harness_path [file join [file dirname $table_path] harness_$corner.v]
-set file [open $harness_path w]
-puts $file "module sus_node_harness ([join $names {, }]);"
-puts $file [join $declarations \n]
-puts $file "  sus_node u_node ("
-puts $file [join $connections ",\n"]
-puts $file "  );"
-puts $file "endmodule"
-close $file
-read_verilog $harness_path
-link_design sus_node_harness
+link_model_wrapper [lindex $cell 0] sus_node_harness [file join [file dirname $table_path] harness_$corner.v]
 
 # BUDGETS
 # func.sdc drives the ports as sign-off does, but its budgets count from a register near the mean
