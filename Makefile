@@ -58,7 +58,8 @@ clean-flow:
 
 # ECO
 # The ECO stage repairs what is left on the routed layout, with the sign-off parasitics of that
-# layout, and writes the final layout as the flow variant eco.
+# layout, and writes the final layout as the flow variant eco: flow/eco.tcl splits the nets that are
+# over the slew limit and routes them again, flow/eco_swap.tcl then repairs setup by Vt swaps.
 FINAL = $(WORK_HOME)/results/asap7/sus_node/eco
 ECO_PARASITICS = build/eco/parasitics
 ECO = $(ORFS) FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics
@@ -75,8 +76,9 @@ $(ECO_PARASITICS)/parasitics/SS.spef: $(RESULTS)/6_final.odb
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_fill
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl flow/eco_swap.tcl
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_route
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_fill
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ECO) do-6_report do-gds
 
@@ -173,7 +175,7 @@ VIEW_FILES = $(VIEWS)/sus_node.gds $(VIEWS)/sus_node.lef \
 	$(VIEWS)/sus_node_synth.v $(VIEWS)/sus_node_final.v $(VIEWS)/sus_node_final_pg.v \
 	$(foreach corner,SS FF,$(VIEWS)/sus_node_$(corner).spef $(VIEWS)/sus_node_$(corner).lib) \
 	$(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/sus_node_$(mode)_$(corner).sdc))
-LIBERTY_INPUTS = constraints/func.sdc constraints/common.sdc flow/views_liberty.tcl signoff/checks/kit.tcl
+LIBERTY_INPUTS = constraints/func.sdc constraints/common.sdc flow/views_liberty.tcl flow/views_drive.tcl signoff/checks/kit.tcl
 
 .PHONY: views check-views
 

@@ -532,10 +532,22 @@ most 35% of all cells.
 Slew repair aims 10% under the 320 ps data pin limit, because routed wires came
 out up to 2.6% over it where global routing had them at the limit. After
 detailed routing an ECO stage (``make eco``) reads the sign-off parasitics of
-the routed layout at SS and FF and repairs slew, then setup and then hold, with
-5 ps margins since the parasitics are already the final ones. Only the changed
-cells are legalized, and their nets and the nets of their row neighbours are
-routed again. The ECO stage mends leftovers of a few picoseconds. A larger miss
+the routed layout at SS and FF. It splits each clock leaf with a sink over the
+60 ps clock pin limit at SS, and each net with a load over the 320 ps data pin
+limit, in two: a copy of the driver, on the same inputs, takes the half of the
+loads along the net's longer axis, and each driver moves to the middle of its
+own loads, so both halves keep one stage of delay. Only the changed cells are
+legalized, and their nets and the nets of their neighbours in the same and the
+adjacent rows are routed again. The stage then extracts the routed layout and
+repairs setup at SS by swapping the cells of the failing paths from RVT or LVT
+to their SLVT flavour, up to 10 ps of slack. The flavours share outline and
+pins, so a swap needs no routing and the extracted parasitics stay exact; a
+swap is kept only if the hold slack through the cell stays at 5 ps or more at
+SS and FF, or does not get worse. Flops are not swapped, since a faster flop
+shortens every hold path from it, the scan paths too. The resizer is not used
+in the ECO stage: with parasitics read from SPEF, this OpenROAD gives it no
+parasitics source, and it timed the changed nets with wire load models. The
+ECO stage mends leftovers of a few picoseconds. A larger miss
 is traced to its cause in the flow or the RTL.
 
 No datapath register drives more than 32 sinks, counted through buffers and

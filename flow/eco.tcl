@@ -1,3 +1,8 @@
+# ECO STAGE, FIRST SESSION: STRUCTURAL REPAIRS AND ROUTING
+# Reads the routed layout of the base variant with the sign-off parasitics of that layout, splits
+# the clock leaves and data nets whose loads are over the slew limit, routes the changed nets again
+# and writes the routed layout (6_1_route.odb) and its extracted parasitics. flow/eco_swap.tcl then
+# repairs setup on that layout by Vt swaps, which need no routing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -87,16 +92,24 @@ proc index_rows { block } {
   }
 }
 
-# Cells in the same row within two microns of a cell
+# Cells within three microns of a cell, in its own row and in the rows above and below, whose pin
+# access the router may take again once the cell is placed. With the same row only, the release
+# run's ECO route stopped at a flop's pin in the next row (DRT-1231).
 proc neighbours { block inst } {
   global rows
   set box [$inst getBBox]
-  set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set reach [expr { 3 * [$block getDbUnitsPerMicron] }]
+  set height [expr { [$box yMax] - [$box yMin] }]
   set found {}
-  foreach entry $rows([$box yMin]) {
-    lassign $entry x_min x_max other
-    if { $other ne $inst && $x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach } {
-      lappend found $other
+  foreach y [list [expr { [$box yMin] - $height }] [$box yMin] [$box yMax]] {
+    if { ![info exists rows($y)] } {
+      continue
+    }
+    foreach entry $rows($y) {
+      lassign $entry x_min x_max other
+      if { $other ne $inst && $x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach } {
+        lappend found $other
+      }
     }
   }
   return $found
@@ -123,57 +136,110 @@ foreach inst [$block getInsts] {
 }
 log_cmd global_route -start_incremental
 
-# CLOCK SLEW LEFTOVERS
-# A leaf buffer that the tree builder left at one end of a long cluster moves to the middle of its
-# sinks, which shortens the longest wire from it, and takes the strongest tree buffer.
-set slow_leaves {}
-foreach pin [slow_clock_pins] {
-  dict incr slow_leaves [get_full_name [get_net -of_objects $pin]]
+# SPLITTING A NET
+# A net whose far loads are over the slew limit is split in two: a copy of its driver, with the same
+# inputs, takes the half of the loads along the net's longer axis that holds the last one, and each
+# driver is placed at the middle of its own loads. Both halves keep one stage of delay from the
+# driver's inputs, so a clock leaf keeps its insertion delay.
+set split_index 0
+
+proc middle { loads master } {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  return [list \
+    [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2 }]]
 }
-set tree_buffer [lindex $::env(CTS_BUF_LIST) 0]
-set clock_moves {}
-dict for {name count} $slow_leaves {
+
+proc split_net { block name } {
+  global split_index
   set net [$block findNet $name]
   set driver ""
-  set xs {}
-  set ys {}
+  set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
     } else {
       lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      lappend loads [list $iterm $x $y]
     }
   }
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
-    puts "Clock net $name has $count pins over the limit and no buffer to move."
-    continue
+  if { $driver eq "" || [[$driver getMaster] isSequential] || [llength $loads] < 2 } {
+    puts "Net $name is not split: it has no combinational driver or fewer than two loads."
+    return {}
   }
-  set master [[ord::get_db] findMaster $tree_buffer]
-  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2 }]
-  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2 }]
-  puts "Clock net $name: $count pins over the limit, [$driver getName]\
-    ([[$driver getMaster] getName]) moves from [$driver getLocation] to $x $y"
-  if { [[$driver getMaster] getName] ne $tree_buffer } {
-    replace_cell [$driver getName] $tree_buffer
+  set master [$driver getMaster]
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr { [llength $loads] / 2 }]
+  set kept [lrange $loads 0 [expr { $half - 1 }]]
+  set moved [lrange $loads $half end]
+
+  set copy [odb::dbInst_create $block $master "eco_split_$split_index"]
+  set copy_net [odb::dbNet_create $block "eco_split_net_$split_index"]
+  incr split_index
+  $copy_net setSigType [$net getSigType]
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if { [$iterm isInputSignal] && $input_net ne "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+    } elseif { [$iterm isOutputSignal] } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    }
   }
-  $driver setLocation $x $y
-  lappend clock_moves [$driver getName]
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $driver setLocation {*}[middle $kept $master]
+  $copy setLocation {*}[middle $moved $master]
+  $copy setPlacementStatus PLACED
+  puts "Net $name ([llength $loads] loads, [$master getName]): [llength $moved] loads move to\
+    [$copy getName] at [$copy getLocation], [$driver getName] moves to [$driver getLocation]"
+  return [list [$driver getName] [$copy getName]]
 }
 
-# DATA SLEW AND CAPACITANCE
-repair_design_helper
+# CLOCK SLEW LEFTOVERS
+# Moving a leaf buffer to the middle of its sinks gained nothing in the release run (the legalizer
+# found no room there), and the worst leaf spans 63 um with 24 sinks, so such a leaf is split.
+set slow_leaves {}
+foreach pin [slow_clock_pins] {
+  dict incr slow_leaves [get_full_name [get_net -of_objects $pin]]
+}
+set clock_moves {}
+dict for {name count} $slow_leaves {
+  puts "Clock net $name: $count pins over $::clock_slew_limit ps."
+  lappend clock_moves {*}[split_net $block $name]
+}
 
-# SETUP AND HOLD
-# The parasitics are sign-off's, so the margins only cover the rerouted nets. With the flow's 15 ps
-# of hold margin, about 400 hold buffers went in for paths that sign-off passes.
-set ::env(SETUP_SLACK_MARGIN) 5
-set ::env(HOLD_SLACK_MARGIN) 5
-repair_timing_helper -setup
-repair_timing_helper -hold
+# DATA SLEW LEFTOVERS
+# The nets whose loads report_check_types names over the Liberty slew limit, with the sign-off
+# parasitics, are split the same way. In the release layout that is one 60-load net that runs 66 um
+# from its buffer.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } {
+    dict incr slow_nets [get_full_name [get_net -of_objects [get_pin $pin]]]
+  }
+}
+set data_moves {}
+dict for {name count} $slow_nets {
+  puts "Net $name: $count pins over the slew limit."
+  lappend data_moves {*}[split_net $block $name]
+}
 
-report_state "repaired, new nets unrouted"
+# The resizer is not used here. With parasitics read from SPEF, this OpenROAD gives it no
+# parasitics source (EST-0027), so it timed the changed nets with wire load models: in the release
+# run it saw -2.9 ps where the sign-off parasitics gave -30.3 ps, and its repairs gained 11 ps.
+# Setup is repaired after routing by flow/eco_swap.tcl, with parasitics extracted from the routes.
+report_state "split, new nets unrouted"
 
 # CHANGED CELLS
 set new_cells {}
@@ -195,7 +261,7 @@ foreach name [array names start_master] {
 
 # LEGALIZE THE CHANGED CELLS
 # Unchanged cells are locked, so that only new, resized and moved cells are placed.
-set movable [concat $new_cells $resized_cells $clock_moves]
+set movable [concat $new_cells $resized_cells $clock_moves $data_moves]
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable [$inst getName]] < 0 } {
@@ -301,14 +367,14 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+log_cmd write_db $::env(RESULTS_DIR)/6_1_route.odb
 
 # EXTRACTION
 # Extraction rewrites the wires of the database, and a layout written after it lost via end caps
 # (17,979 V1 enclosure and 6,000 corner spacing errors at sign-off), so it runs only after the
-# final layout is written. The kit has one set of extraction rules, so both corners read the same SPEF.
-set spef $::env(OBJECTS_DIR)/6_eco.spef
+# routed layout is written. The kit has one set of extraction rules, so both corners read the same
+# SPEF. flow/eco_swap.tcl times the routed layout with it.
+set spef $::env(RESULTS_DIR)/6_1_route.spef
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $spef
