@@ -7,8 +7,8 @@ node is the same hard block. The function and the port rules are in the
 specification and the interface specification.
 
 The block is **not signed off** (section "Open items"). This is release 1.0.
-Figures that depend on the layout come from the release run (routed layout of
-commit 9181094) and are
+Figures that depend on the layout come from the final layout (ECO stage of
+commit 05de6e9 on the routed layout of the release run) and are
 collected in the table of section "Layout figures", so that a later run only
 has to renew that table, the pin map and the report excerpt.
 
@@ -349,8 +349,9 @@ other final files.
 Layout figures
 --------------
 
-Every row comes from the release run (routed layout of commit 9181094), except where
-the source column names the constraints. The reports behind the
+Every row comes from the final layout (ECO stage of commit 05de6e9 on the routed
+layout of the release run, ``runs/eco_stage.rst``), except where the source
+column names the constraints or another run. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
 
@@ -364,47 +365,47 @@ power, stage-slack and fanout rows are excerpted in
      - 215.946 x 133.920 um, fixed since RTL freeze
      - floorplan (constraints)
    * - ``clk`` insertion delay, least to most
-     - SS 327.9 to 474.2 ps, FF 192.9 to 275.3 ps
-     - release run, ``clock_tree.tcl``
+     - SS 327.9 to 473.7 ps, FF 193.1 to 275.3 ps
+     - final layout, ``clock_tree.tcl``
    * - ``ring_clk`` insertion delay, least to most
-     - SS 149.6 to 196.8 ps, FF 86.3 to 116.3 ps
-     - release run, ``clock_tree.tcl``
+     - SS 149.2 to 196.9 ps, FF 86.0 to 115.5 ps
+     - final layout, ``clock_tree.tcl``
    * - mean ``clk`` arrival at the port registers
-     - SS 399.9 ps, TT 295.1 ps, FF 238.5 ps
-     - release run, sign-off
+     - SS 399.3 ps, TT 294.6 ps, FF 238.0 ps
+     - final layout, sign-off
    * - mean ``ring_clk`` arrival at the port registers
-     - SS 169.2 ps, TT 126.0 ps, FF 103.5 ps
-     - third pass, sign-off
+     - SS 168.2 ps, TT 125.2 ps, FF 102.7 ps
+     - final layout, sign-off
    * - port registers from the mean arrival, worst
-     - 27.3 ps against 47 ps
-     - release run, sign-off
+     - 26.7 ps against 47 ps
+     - final layout, sign-off
    * - setup slack, ``func``
-     - SS -30.3 ps (13 endpoints), TT +110.5 ps, FF +165.5 ps
-     - release run, sign-off
+     - SS +1.9 ps, TT +109.7 ps, FF +166.2 ps
+     - final layout, sign-off
    * - hold slack, both modes
-     - SS +32.8 ps, TT +20.0 ps, FF +0.6 ps
-     - release run, sign-off
+     - SS +32.0 ps, TT +18.9 ps, FF +3.6 ps
+     - final layout, sign-off
    * - static IR drop (estimate)
-     - VSS 1.06% (7.45 mV), VDD 1.25% (8.77 mV), against 3%
-     - release run, sign-off
+     - VSS 1.06% (7.44 mV), VDD 1.25% (8.76 mV), against 3%
+     - final layout, sign-off
    * - power at TT, full load (SRAMs an estimate)
      - 49.2 mW: standard cells 19.3 mW (clock tree 5.8 mW), SRAMs 29.9 mW
-     - release run, ``make reports``
+     - final layout, ``make reports``
    * - power at TT, idle (SRAMs an estimate)
      - 31.9 mW: standard cells 2.1 mW (clock tree 1.3 mW), SRAMs 29.9 mW
-     - release run, ``make reports``
+     - final layout, ``make reports``
    * - standard-cell power at SS, full load and idle
      - 16.3 mW and 2.6 mW
-     - release run, ``make reports``
+     - final layout, ``make reports``
    * - power over the whole workload run at TT (estimate)
-     - 62.6 mW, of it 45.3 mW SRAMs
-     - release run, sign-off
+     - 62.6 mW
+     - final layout, sign-off
    * - datapath register fanout, worst
      - 32 sinks, none over 32
-     - release run, ``fanout.tcl``
+     - final layout, ``fanout.tcl``
    * - selection stage slack, spread
-     - 237.9 ps against 120 ps
-     - release run, ``stage_slack.tcl``
+     - 199.9 ps against 120 ps
+     - final layout, ``stage_slack.tcl``
 
 The two power totals differ in their SRAM share. The report of
 ``make reports`` takes the SRAM power from the SRAM models alone, which charge
@@ -429,19 +430,18 @@ only, and are therefore estimates:
 Open items
 ----------
 
-The following are not signed off on the release layout, and each stands in
-``signoff/pending`` with its figure, except the routing item, which fails.
+The following are not signed off on the final layout, and each stands in
+``signoff/pending`` with its figure.
 
-- Setup at SS in ``func``: -30.3 ps on 13 endpoints, the round start of stage 4
-  and the coefficient read into stage 6.
-- Data pin slew: up to 372.8 ps at SS and 396.2 ps at FF against 320 ps on 30
-  pins, the loads of three nets.
-- Clock pin slew at TT: 78.5 ps against 60 ps on 9 of 9,933 pins.
-- One M3 corner spacing between a clock leaf and a signal net (routing check).
 - Comparison of the final netlist with the RTL: the sign-off command loses
-  register partners once the fanout copies are in the netlist. Equivalence with
-  the synthesized netlist and the gate-level bench pass.
-- Stage slack of the selection pipeline: the stages spread over 237.9 ps
-  against 120 ps.
-- The SS timing model differs from flat timing by up to 10.95 ps on three
-  output setup slacks, against our own tolerance of 10 ps.
+  register partners once the fanout copies are in the netlist (6,089 of 9,667
+  registers and 212 of 558 SRAM inputs unpaired on the final layout).
+  Equivalence with the synthesized netlist and the gate-level bench pass.
+- Stage slack of the selection pipeline: the stages spread over 199.9 ps
+  against 120 ps (stage 6 at +9.6 ps, stage 8 at +209.5 ps).
+
+Setup at SS in ``func`` passes with 1.9 ps to spare (from ``res_ready`` into a
+clock-gate enable), and hold at FF with 3.6 ps (into an SRAM write-data pin).
+The timing models hold the block at the port slews of ``BUFx4`` drivers
+(``views/README.rst``): a top that drives a port with a sharper edge sees the
+block's paths from it up to about 11 ps (SS) earlier than the models say.

@@ -198,6 +198,16 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - fail (17,979 V1.M2.EN.2 and more)
      - 15,731
      - release_1_0.rst (layout written after extraction)
+   * - ECO stage of 05de6e9 on the release run's routed layout (final layout)
+     - 05de6e9 (routed database of 9181094)
+     - ECO route, Vt swaps, sign-off
+     - +1.9 (sign-off)
+     - 0.000
+     - +32.0 (SS), +3.6 (FF)
+     - 0
+     - 0 judged; routing check passes
+     - 15,731 (cells, taps and SRAMs)
+     - eco_stage.rst
    * - clock skew between gating levels
      - ea85d8f, on the third pass's placed database
      - clock tree and repair

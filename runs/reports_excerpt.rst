@@ -2,8 +2,8 @@ Report excerpts
 ===============
 
 This file is written by ``runs/reports_excerpt.py`` from the reports that ``make reports`` puts in
-``build/reports/``, so it is regenerated rather than edited. Run: release run 1.0, commit 9181094,
-routed layout.
+``build/reports/``, so it is regenerated rather than edited. Run: ECO stage on the release layout,
+commit 05de6e9.
 
 Power
 -----
@@ -27,50 +27,50 @@ every cycle, with or without an access, so its idle figure is close to its full-
      - total
    * - TT
      - full load
-     - 7.669
-     - 5.809
-     - 5.823
-     - 19.301
-     - 0.099
+     - 7.670
+     - 5.808
+     - 5.825
+     - 19.303
+     - 0.100
      - 29.925
-     - 49.226
+     - 49.228
    * - TT
      - idle
-     - 0.106
+     - 0.107
      - 0.616
-     - 1.329
-     - 2.051
-     - 0.132
+     - 1.331
+     - 2.054
+     - 0.133
      - 29.876
-     - 31.927
+     - 31.929
    * - SS
      - full load
-     - 6.484
+     - 6.490
      - 4.972
-     - 4.822
-     - 16.279
-     - 0.795
+     - 4.825
+     - 16.286
+     - 0.800
      - -
      - -
    * - SS
      - idle
-     - 0.627
+     - 0.632
      - 0.741
-     - 1.225
-     - 2.593
-     - 1.031
+     - 1.227
+     - 2.600
+     - 1.036
      - -
      - -
 
-Idle standard-cell power against full load: 10.63% at TT, 15.93% at SS (the specification's limit is
+Idle standard-cell power against full load: 10.64% at TT, 15.96% at SS (the specification's limit is
 15% at TT).
 
 Stage slack
 -----------
 
 Worst setup slack in ps of each selection-pipeline stage at SS in ``func``, with its endpoint.
-Spread 237.9 ps against the specification's 120 ps. Verdict: fail: the stage slacks spread over
-237.9 ps, more than 120 ps.
+Spread 199.9 ps against the specification's 120 ps. Verdict: fail: the stage slacks spread over
+199.9 ps, more than 120 ps.
 
 .. list-table::
    :header-rows: 1
@@ -81,80 +81,80 @@ Spread 237.9 ps against the specification's 120 ps. Verdict: fail: the stage sla
      - worst endpoint
    * - 1
      - 151
-     - 46.2
-     - ``u_sel.u_argmax.sel_s1_key[122]$_DFF_P_/D``
+     - 46.4
+     - ``u_sel.u_argmax.sel_s1_key[124]$_DFF_P_/D``
    * - 2
      - 41
-     - 94.6
+     - 86.0
      - ``u_sel.u_argmax.sel_s2_key[12]$_DFF_P_/D``
    * - 3
      - 53
-     - 91.6
-     - ``u_sel.u_argmax.sel_s3_max_onehot[11]$_SDFF_PP0_/D``
+     - 94.3
+     - ``u_sel.u_argmax.sel_s3_max_onehot[29]$_SDFF_PN0_/D``
    * - 4
      - 347
-     - -30.3
+     - 39.3
      - ``u_sel.u_rsqrt.sel_s4_cross[33]$_DFFE_PP_/D``
    * - 5
      - 131
-     - 27.5
+     - 25.9
      - ``u_sel.g_lane[1].u_lane.sel_s5_pivot_difference[15]$_DFF_P_/D``
    * - 6
      - 1209
-     - -2.9
-     - ``u_sel.g_lane[1].u_lane.sel_s6_a_sum_low[11]$_SDFF_PN0_/D``
+     - 9.6
+     - ``u_sel.g_lane[0].u_lane.sel_s6_a_sum_low[11]$_SDFF_PN0_/D``
    * - 7
      - 558
-     - 37.6
+     - 37.7
      - ``u_sel.g_lane[1].u_lane.sel_s7_m3[49]$_DFF_P_/D``
    * - 8
      - 300
-     - 207.6
-     - ``u_sel.g_lane[1].u_lane.sel_s8_acc_i_carry[8]$_DFFE_PP_/D``
+     - 209.5
+     - ``u_sel.g_lane[1].u_lane.sel_s8_acc_q_sum[7]$_DFFE_PP_/D``
    * - 9
      - 160
-     - 75.4
+     - 75.0
      - ``u_sel.g_lane[1].u_lane.sel_s9_acc_i[36]$_DFFE_PP_/D``
    * - 10
      - 76
-     - 80.3
+     - 84.4
      - ``u_sel.g_lane[1].u_lane.sel_s10_e_q[1]$_SDFFCE_PP1P_/D``
    * - 11
      - 306
-     - 41.8
-     - ``u_sel.u_scale.g_queue[1].sel_s11_queue.entry_data[0][98]$_DFFE_PP_/D``
+     - 41.2
+     - ``u_sel.u_scale.g_queue[1].sel_s11_queue.entry_data[0][102]$_DFFE_PP_/D``
    * - 12
      - 46
-     - 106.5
-     - ``u_sel.u_scale.sel_s12_e[5]$_DFFE_PP_/D``
+     - 106.0
+     - ``u_sel.u_scale.sel_s12_e[4]$_DFFE_PP__copy1/D``
    * - 13
      - 68
-     - 24.4
+     - 22.2
      - ``u_sel.u_scale.sel_s13_scaled_sum[18]$_DFFE_PP_/D``
    * - 14
      - 69
-     - 149.2
+     - 148.7
      - ``u_sel.u_scale.sel_s14_scaled[30]$_DFFE_PP_/D``
    * - 15
      - 142
-     - 113.1
+     - 116.0
      - ``u_sel.u_scale.sel_s15_limit_sum[21]$_DFFE_PP_/D``
    * - 16
      - 405
-     - 78.2
+     - 73.1
      - ``u_sel.g_lane[0].u_lane.sel_s16_write_queue.entry_data[0][40]$_DFFE_PP_/D``
    * - 17
      - 83
-     - 107.9
+     - 107.6
      - ``u_sel.u_scale.sel_s17_magnitude[30]$_DFFE_PP_/D``
    * - 18
      - 21
-     - 54.4
+     - 57.2
      - ``u_sel.u_scale.sel_s18_update_norm[9]$_SDFFCE_PP0P_/D``
    * - 19
      - 512
-     - 95.2
-     - ``u_sel.sel_s19_active[1]$_SDFFE_PP0P_/D``
+     - 97.2
+     - ``u_sel.sel_s19_active[16]$_SDFFE_PP0P_/D``
 
 Fanout
 ------
