@@ -69,7 +69,10 @@ Of the 54 swaps, 39 went from RVT to SLVT and 13 from LVT to SLVT for setup, and
 the ``u_chw.head_data[0]`` flop) from LVT to RVT for hold. The DRT-1231 pin is on a flop at
 (14.7, 88.0) um, far from every change; it stopped the release run's ECO route on the same pin.
 The router's retry then routed the whole block again from the guides, as in the release run's ECO
-stage, so the ECO route took 70 minutes instead of the few minutes of an incremental one. The three
+stage, so the ECO route took 70 minutes instead of the few minutes of an incremental one. A probe
+afterwards read the release layout, ran ``global_route -start_incremental`` and
+``-end_incremental`` with no change, and ``detailed_route``: it stopped at the same pin within the
+first iteration, with the fillers removed and with them kept. The three
 endpoints left under 10 ps (``_122437_/ENA`` and two other clock-gate enables, from ``res_ready``)
 have no cell left to swap.
 
