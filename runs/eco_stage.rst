@@ -137,6 +137,10 @@ and the pending rows of setup, data slew and clock slew removed:
      - 19.301 / 2.051 mW
      - 19.303 / 2.054 mW
 
+``signoff run signoff/sus_node.toml --release -j 12`` on the same layout from 233d29a ends
+``SIGNOFF FAIL sus_node (not signed off): 30 passed; failed: rtl``: the release bars fail the open
+``rtl`` row, and the recorded figures match ``runs/signoff.csv``.
+
 The setup figure of sign-off (+1.85 ps from ``res_ready`` to ``_122437_/ENA``) is 3.8 ps under the
 ECO stage's own (+5.6 ps), since sign-off's SDC resolves the register that the port budgets count
 from by itself. The stage slack spread still misses its 120 ps (``signoff/pending``).
