@@ -7,10 +7,11 @@ node is the same hard block. The function and the port rules are in the
 specification and the interface specification.
 
 The block is **not signed off** (section "Open items"). This is release 1.0.
-Figures that depend on the layout come from the final layout (ECO stage of
-commit 05de6e9 on the routed layout of the release run) and are
-collected in the table of section "Layout figures", so that a later run only
-has to renew that table, the pin map and the report excerpt.
+Figures that depend on the layout come from the final layout (release run 1.0,
+a clean checkout of commit f30d519 built with ``make signoff`` and
+``make views``) and are collected in the table of section "Layout figures", so
+that a later run only has to renew that table, the pin map and the report
+excerpt.
 
 
 Outline and pins
@@ -349,8 +350,8 @@ other final files.
 Layout figures
 --------------
 
-Every row comes from the final layout (ECO stage of commit 05de6e9 on the routed
-layout of the release run, ``runs/eco_stage.rst``), except where the source
+Every row comes from the final layout (release run 1.0, clean checkout of
+commit f30d519, ``runs/release_1_0.rst``), except where the source
 column names the constraints or another run. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
@@ -442,6 +443,9 @@ The following are not signed off on the final layout, and each stands in
 
 Setup at SS in ``func`` passes with 1.9 ps to spare (from ``res_ready`` into a
 clock-gate enable), and hold at FF with 3.6 ps (into an SRAM write-data pin).
+The sign-off command's closing notes report hold inside a block 4 to 6 ps
+worse in flat timing at a top than alone, so the chip's flat timing should
+check the block's hold paths at FF; the block does not keep that margin.
 The timing models hold the block at the port slews of ``BUFx4`` drivers
 (``views/README.rst``): a top that drives a port with a sharper edge sees the
 block's paths from it up to about 11 ps (SS) earlier than the models say.

@@ -178,7 +178,7 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,953
      - stage_balance_attempt3.rst (not taken; stage spread 337.1 ps at placement)
-   * - release run 1.0, routed layout (release layout)
+   * - first release run, routed layout
      - 9181094
      - detailed route, sign-off
      - -30.3 (13 endpoints, sign-off)
@@ -187,8 +187,8 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0
      - 0 judged; routing check: 1 M3 corner spacing
      - 15,730 (cells, taps and SRAMs)
-     - release_1_0.rst
-   * - release run 1.0, ECO stage (not taken)
+     - release_run_9181094.rst
+   * - first release run, ECO stage (not taken)
      - 9181094
      - ECO route, sign-off
      - -19.4 (10 endpoints, sign-off)
@@ -197,8 +197,8 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0
      - fail (17,979 V1.M2.EN.2 and more)
      - 15,731
-     - release_1_0.rst (layout written after extraction)
-   * - ECO stage of 05de6e9 on the release run's routed layout (final layout)
+     - release_run_9181094.rst (layout written after extraction)
+   * - ECO stage of 05de6e9 on the first release run's routed layout
      - 05de6e9 (routed database of 9181094)
      - ECO route, Vt swaps, sign-off
      - +1.9 (sign-off)
@@ -207,7 +207,17 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0
      - 0 judged; routing check passes
      - 15,731 (cells, taps and SRAMs)
-     - eco_stage.rst
+     - eco_stage.rst (the same final layout as release run 1.0)
+   * - release run 1.0, clean checkout (final layout)
+     - f30d519
+     - flow, ECO stage, views, sign-off (SIGNOFF OPEN, rtl open; --release: SIGNOFF FAIL)
+     - +1.9 (sign-off)
+     - 0.000
+     - +32.0 (SS), +3.6 (FF)
+     - 0
+     - 0 judged; routing check passes
+     - 15,731 (cells, taps and SRAMs)
+     - release_1_0.rst (every database has the SHA-1 of the rows above)
    * - clock skew between gating levels
      - ea85d8f, on the third pass's placed database
      - clock tree and repair

@@ -1,13 +1,14 @@
 ECO stage on the release layout
 ===============================
 
-This run is the ECO stage of commit 05de6e9 on the routed layout of the release run (flow variant
-``base`` of commit 9181094, ``release_1_0.rst``). Between the two commits no input of a flow stage
-up to the routed layout changed (``git diff 9181094 05de6e9`` touches only the ECO and view scripts,
-the own checks and the documents), so the routed database of the release run was copied into a
-clone of 05de6e9 and only the ECO stage, the views and the sign-off ran there, at 8 threads
-(``make build/flow/results/asap7/sus_node/eco/6_final.gds``, then ``make views`` and
-``make signoff``). Its layout (flow variant ``eco``) is the final layout.
+This run is the ECO stage of commit 05de6e9 on the routed layout of the first release run (flow
+variant ``base`` of commit 9181094, ``release_run_9181094.rst``). Between the two commits no input
+of a flow stage up to the routed layout changed (``git diff 9181094 05de6e9`` touches only the ECO
+and view scripts, the own checks and the documents), so the routed database of the release run was
+copied into a clone of 05de6e9 and only the ECO stage, the views and the sign-off ran there, at 8
+threads (``make build/flow/results/asap7/sus_node/eco/6_final.gds``, then ``make views`` and ``make
+signoff``). Its layout (flow variant ``eco``) is the final layout. Release run 1.0
+(``release_1_0.rst``), a clean checkout of f30d519, rebuilt this layout with the same SHA-1.
 
 Cause
 -----
@@ -72,7 +73,15 @@ The router's retry then routed the whole block again from the guides, as in the 
 stage, so the ECO route took 70 minutes instead of the few minutes of an incremental one. A probe
 afterwards read the release layout, ran ``global_route -start_incremental`` and
 ``-end_incremental`` with no change, and ``detailed_route``: it stopped at the same pin within the
-first iteration, with the fillers removed and with them kept. The three
+first iteration, with the fillers removed and with them kept. A second probe (copy of
+``flow/eco.tcl`` with the extra nets named up front, stopped at 60% of the first iteration to
+free memory for the clean-checkout run's route) read the release layout in a fresh session and
+destroyed the wires of the pin's cell and its row neighbours together with the ECO's 390 nets
+(438 in all) before the first route: the router passed the pin without DRT-1231 and had 1,693
+violations at 60% of the first iteration (13 min 27 s, 25.9 GB), where the retry of the same
+session ended that iteration with 22,340. That points at the retry inside the session of the
+failed route, not at the pin itself, as the cause of the full reroute; naming the pin's nets in a
+fresh session was not carried into the ECO stage, whose committed run gives the final layout. The three
 endpoints left under 10 ps (``_122437_/ENA`` and two other clock-gate enables, from ``res_ready``)
 have no cell left to swap.
 

@@ -1,184 +1,101 @@
 Release run 1.0
 ===============
 
-The release run is ``make signoff NUM_CORES=8`` in a clean checkout of commit 9181094, started
-with an empty build folder at 02:22 UTC. It built the flow to the routed layout and the ECO stage,
-and then ran the own checks, the views and the whole sign-off on the ECO stage's layout. That
-layout failed DRC, LVS and the routing check (section "ECO layout at sign-off"), so the release
-layout is the routed layout of the same run (flow variant ``base``), which was then signed off with
-``-D variant=base`` and its views built from it. Against the third pass the run carries:
-
-- the ECO stage after routing (7cd5d69), which repairs slew, setup and hold with the sign-off
-  parasitics of the routed layout and writes the final layout as the flow variant ``eco``,
-- slew repair aimed 10% under the 320 ps limit in every ``repair_design`` of the flow (7cd5d69),
-- leaf buffers that reach more than 15 um moved to the middle of their sinks after the tree
-  (7cd5d69),
-- the level balance of the clk tree (``flow/cts_balance.tcl``, ``clock_skew_trial.rst``).
-
-A first start of the same run on 7cd5d69 was stopped in detailed routing, because the level
-balance of the tree was ready by then and changes the layout from the tree on.
+The release run is ``make signoff NUM_CORES=8`` and then ``make views NUM_CORES=8`` in a clean
+checkout of commit f30d519, with an empty build folder and an empty HOME, started at 11:10 UTC on
+2026-12-26. It built synthesis, floorplan, placement, the clock tree, routing, the ECO stage, the
+power trace, the own checks, the views and the whole sign-off. ``signoff run --release`` and
+``signoff run --record`` were then run on its layout in the same checkout, each with its own
+output folder, and ``make reports`` wrote the report excerpt. The README's targets table, the run
+table's row of this run, ``runs/signoff.csv``, the report excerpt and the views in ``views/`` come
+from this run.
 
 Flow
 ----
 
-::
+Stage times at 8 threads (ORFS's elapsed table)::
 
-  3_4_place_resized  repair_design -verbose -slew_margin 10   Inserted 2 buffers in 1 nets.
-  4_1_cts            [INFO FLW-0923] 184 leaf buffers moved to the middle of their sinks
-                     [INFO FLW-0940] 175 subtrees without a further gate, 9647 registers, target 455.9 ps
-                     [INFO FLW-0941] Round 1: 7 delay buffers removed, 45 buffers inserted
-                     [INFO FLW-0941] Round 2: 0 delay buffers removed, 10 buffers inserted
-                     [WARNING FLW-0942] Subtree at _122379_/CLK stays +44.1 ps from the target  (10 such)
-                     [INFO RSZ-0032] Inserted 5969 hold buffers.   worst slack max 0.26  min 13.29
-                     [INFO FLW-0930] clk registers: 9647, mean 457.4 ps (427.3 to 500.5), sigma 9.8 ps
-                     [INFO FLW-0931] behind 0 gates: 279 registers, mean 471.0 ps (457.0 to 479.4)
-                     [INFO FLW-0931] behind 1 gates: 3456 registers, mean 455.0 ps (427.3 to 476.0)
-                     [INFO FLW-0931] behind 2 gates: 5912 registers, mean 458.2 ps (443.0 to 500.5)
-  5_1_grt            Total overflow 0 / 0 / 0      [INFO RSZ-0032] Inserted 350 hold buffers.
-  5_2_route          [INFO DRT-0199]   Number of violations = 0.   (71 min 49 s, 27.3 GB)
-  6_report           Design area 15730 um^2 58% utilization.
+  1_2_yosys            142 s        3_3_place_gp         256 s        5_1_grt            546 s
+  2_1_floorplan         38 s        3_4_place_resized     98 s        5_2_route        5,000 s (27.1 GB)
+  3_1_place_gp_skip_io  54 s        3_5_place_dp         120 s        6_report           256 s
+  3_2_place_iop         14 s        4_1_cts              359 s
+  ECO stage: route session 72 min of detailed routing (28.7 GB peak), Vt-swap session 4 min 16 s
 
-The tree figures are placement estimates at the end of the clock tree step. The third pass's tree
-database holds 6,866 cells named ``hold*``, this one 5,969.
+Every database of the flow has the SHA-1 of the first release run (commit 9181094) and of the ECO
+stage of 05de6e9 on that run's routed database, from which the figures of the last records come::
+
+  1_synth.odb 23383c4b5cdc   3_place.odb fb1e06a4e6a9   5_route.odb 17eef7664958
+  2_floorplan.odb 7ca4340f3f08   4_cts.odb c5f3c3a2d960   6_final.odb (base) bb013f4ab9cb
+  eco/6_1_route.odb 9577192f72b1   eco/6_final.odb acdd0863fcde
+
+No input of a flow stage changed between 9181094 and f30d519 up to the routed layout, and the
+ECO scripts did not change between 05de6e9 and f30d519; at a fixed thread count the flow repeats
+exactly. Only the streamed GDS differs, in its time stamps.
 
 ECO stage
 ---------
 
-The ECO stage read sign-off's SS and FF parasitics of the routed layout::
+The same lines as in ``eco_stage.rst``::
 
-  before: slow setup worst slack -30.3 ps at u_sel.u_rsqrt.sel_s4_cross[33]$_DFFE_PP_/D
-  before: slow hold worst slack 32.8 ps at u_chain.u_up_fifo.slots[5][42]$_DFFE_PP_/D
-  before: fast setup worst slack 166.8 ps at _122437_/ENA
-  before: fast hold worst slack 0.6 ps at u_cs2.u_ram/wd_in[0]
-  before: 20 clock pins over 60 ps, worst 83.1 ps
-  ECO cells: 8 new, 3 resized, 0 moved, 0 removed
-  ECO nets rerouted: 204
-  [ERROR DRT-1231] Pin u_sel.u_scale.sel_s16_square_sum\[4\]$_DFFE_PP_/SE does not have access point
-  Detailed route attempt 1 stopped at 1 pins without access point, so 17 more nets are rerouted.
+  ECO cells: 4 new, 0 resized, 3 moved, 0 removed
+  ECO nets rerouted: 390
+  Detailed route attempt 1 stopped at 1 pins without access point, so 48 more nets are rerouted.
+  [INFO DRT-0199]   Number of violations = 22340.      (iteration 0 of the second attempt)
+  routed: slow setup worst slack -15.2 ps at _122440_/ENA
+  routed: fast hold worst slack 0.5 ps at u_cs2.u_ram/wd_in[0]
+  ECO Vt swaps: 54 cells, 0 refused
+  after: slow setup worst slack 5.6 ps at _122437_/ENA
+  after: fast hold worst slack 3.6 ps at u_cs2.u_ram/wd_in[29]
 
-The ``ch_data`` setup miss of the third pass is gone before the ECO stage: with the levels
-balanced, the ``u_chw`` data registers are no longer clocked last, and each ``ch_data`` input
-got fewer hold buffers. The remaining setup miss is the round start of stage 4.
+Sign-off
+--------
 
-The clock pins over the limit sit on three leaves, the worst ``clknet_leaf_7_gram_clk_regs`` with
-24 sinks over about 60 um and 141 um of routed wire, 121 um of it on M2 and M3. Moving its buffer
-gained nothing, since the detailed placer found no room near the middle of the sinks and put the
-buffers back. Splitting such a leaf onto a copy of its buffer was written and placed in a trial
-(commit 3f170d1), but not routed: the ECO route itself took about an hour here, because its first
-iteration found 14,338 violations, as many as the full route.
+The sign-off command inside ``make signoff`` (``-j 8``)::
 
-After the route the ECO stage's own extraction gave::
+  OPEN  rtl          4 of 6 items passed, 928 s
+        fail registers: 6089 of 9667 registers' next states differ from the RTL: ...
+        fail macros: 212 of 558 macro inputs differ from the RTL: ...
+        note: 765 registers of the RTL have no partner: u_sel.g_lane[0].u_lane.sel_s6_a_sum_high_1[4], ...
+        note: 933 registers of the final netlist have no partner: u_chain.credits[0], ...
+  SIGNOFF OPEN sus_node (not signed off): 29 passed; open: rtl; not applicable: lock, frozen,
+  antenna, levels
 
-  after: slow setup worst slack -19.4 ps at u_sel.u_rsqrt.sel_s4_cross[33]$_DFFE_PP_/D
-  after: slow hold worst slack 31.3 ps at u_chain.u_up_fifo.slots[5][25]$_DFFE_PP_/D
-  after: fast hold worst slack 5.8 ps at u_cs3.u_ram/wd_in[31]
-  after: 24 clock pins over 60 ps, worst 83.8 ps
+The own checks in the same ``make signoff``::
 
-The repair before routing had reached +6.4 ps on placement estimates of the new nets. The route
-moved the whole layout (its first iteration found 14,338 violations), and the setup came back to
--19.4 ps. One round was not enough, and a second round costs another hour of routing.
+  CHECK PASS power_trace, power_idle, utilization, slvt_share, clock_tree, reset_x, fanout,
+             scan_shift, port_slacks
+  FIGURE stage_slack_spread_ps 199.9
+  CHECK FAIL stage_slack: the stage slacks spread over 199.9 ps, more than 120 ps
 
-ECO layout at sign-off
-----------------------
+so ``make signoff`` exited with status 2 after the sign-off command had finished; ``make views``
+then found nothing to do, since the sign-off had built the views. ``signoff run --release``
+(``-j 6``, its own output folder)::
 
-Sign-off on the ECO stage's layout (the run's own ``make signoff``) ended with ``drc``, ``lvs`` and
-``routing`` failing, besides the expected ``rebuilt`` (views of the third pass still committed)::
+  FAIL  rtl          4 of 6 items passed, 1156 s
+  SIGNOFF FAIL sus_node (not signed off): 29 passed; failed: rtl; not applicable: lock, frozen,
+  antenna, levels
 
-  fail gds/wires: 150 wires, vias or pins of the database are missing from the GDS: on M2 at
-       152.754 19.017 um, on M2 at 152.754 26.577 um, ...
-  fail rule/V1.M2.EN.2: 17979 of 'enclosure of V1 by M2 on one side : 5nm' ...
-  fail rule/M3.S.6: 1471 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
-  fail rules/Corner_Spacing/M3: 5489 in .../routing/violations.txt ...
+``signoff run --record`` (``-j 6``) ended ``SIGNOFF OPEN`` with 28 passed and ``record`` not
+applicable, and left ``runs/signoff.csv`` unchanged. ``lock`` has nothing to compare in a clone
+outside the folder of the locked limits; ``signoff lock`` in the repository gives ``LOCK PASS``.
+The rebuilt LEF and Liberty files equal the committed ones byte for byte (``rebuilt`` passed), as
+do the floorplan and routed pictures that ``make floorplan-picture`` and
+``flow/layout_picture.tcl`` drew again from the run's final layout. ``make reports`` wrote the
+same excerpt as before but for the run's name.
 
-The ECO stage extracted its parasitics before it wrote the layout, and the extraction rewrites the
-wires of the database: the DEF then carries paths such as ``VIA23 ( 152760 * ) ( 152757 * 0 )``,
-whose end caps are lost. A probe confirmed the cause without any routing: the third pass's layout,
-taken through only the tail of the ECO stage (fillers off, extraction, fillers, write), failed the
-same check with 134 shapes missing at the same kind of places, and the same tail with the layout
-written before the extraction passed ``lvs`` and ``routing`` (``signoff run --only lvs,routing``
-with its own output folder). ``flow/eco.tcl`` now writes the layout first. The ECO
-stage was not run again with that order, because its route takes about 75 minutes.
-
-The same sign-off run gave, for the ECO layout: setup at SS -19.4 ps on 10 endpoints (TNS
--82.8 ps), data slew within the limit everywhere, clocks open on the clock pin slew, and the other
-groups passing as before.
-
-Release layout at sign-off
---------------------------
-
-The routed layout of the same run was then taken as the release layout. Its views were written by
-the view scripts with ``FINAL`` set to the routed results (``make views`` with that ``FINAL`` would
-have rebuilt the ECO stage's GDS through the ECO rule, so the recipes were run one by one), the
-committed LEF and Liberty files were renewed from them, and the open items were renewed. Then
-``signoff run signoff/sus_node.toml -D variant=base -j 10 --record`` ended::
-
-  SIGNOFF FAIL sus_node (not signed off): 23 passed; failed: routing, faults;
-  open: rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, record
-
-  fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clknet_4_15__leaf__064225_ and
-       net7070 at 171.063 87.147 um
-  error own_liberty_harness: the command fails without the fault: CHECK FAIL liberty_harness:
-       ch_ready setup differs from flat timing by 10.94 ps, ...
-  fail setup/func/SS: -0.030331 ns, u_sel.sel_s19_active[5]$_SDFFE_PP0P_/QN to
-       u_sel.u_rsqrt.sel_s4_cross[33]$_DFFE_PP_/D; 13 of 20581 endpoints miss, by 0.1567 ns in all
-  fail slew/func/FF: 31 pins over; worst _081866_/B 0.3962 ns (at most 0.32)
-  fail slew/func/TT: 78.485 ps (at most 60), u_gram.g_lane[2].u_lane.product_sum_q[16]$_DFF_P_/CLK;
-       9 of 9933 pins over
-
-The clone that ran it lies outside the shared folder, so ``lock`` had nothing to compare there.
-The router reported no violation, but the sign-off holds the clock leaf, which has a non-default
-rule, to the LEF's spacing. The Liberty harness at SS misses its own 10 ps tolerance by 0.95 ps on
-three output setup slacks; the tolerance was already close in the third pass (9.85 ps).
-
-.. list-table:: Third pass and release layout
-   :header-rows: 1
-
-   * - figure
-     - third pass (f0bab81)
-     - release layout (9181094)
-   * - setup, func SS / TT / FF (ps)
-     - -37.1 (11 endpoints) / +115.1 / +174.3
-     - -30.3 (13 endpoints) / +110.5 / +165.5
-   * - hold, SS / TT / FF (ps)
-     - +22.1 / +14.9 / +4.5
-     - +32.8 / +20.0 / +0.6
-   * - data pin slew, worst (ps)
-     - 328.3 at FF on 14 pins
-     - 396.2 at FF on 31 pins
-   * - clock pin slew at TT (ps)
-     - 73.2 on 19 pins
-     - 78.5 on 9 pins
-   * - clk insertion at SS (ps)
-     - 346.9 to 508.6
-     - 327.9 to 474.2
-   * - hold buffers after the tree and at global route
-     - 6,866 and 480
-     - 5,969 and 350
-   * - placed cells, cell area (um2)
-     - 76,031, 10,718
-     - 75,062, 10,657
-   * - final utilization
-     - 57.71%
-     - 57.48%
-   * - port registers from the mean arrival (ps)
-     - 40.0
-     - 27.3
-   * - stage slack spread (ps)
-     - 165.7
-     - 237.9
-   * - standard-cell power at TT, full load and idle (mW)
-     - 19.093 and 2.098
-     - 19.301 and 2.051
-   * - IR drop, VSS and VDD
-     - 1.12% and 0.91%
-     - 1.06% and 1.25%
+Figures of the final layout (from the sign-off report and the own checks of this run): setup in
+``func`` +1.9 ps at SS, +109.7 ps at TT, +166.2 ps at FF; in ``shift`` +5,136, +5,375 and
++5,500 ps; hold +32.0 ps at SS, +18.9 ps at TT, +3.6 ps at FF; clock pin slew at TT 57.1 ps; data
+pin slew 297.4 ps at SS; port registers within 26.7 ps of the mean clock arrival; ``clk``
+insertion 327.9 to 473.7 ps at SS; 75,076 cells, cell area 10,658 um2, utilization 57.49%, SLVT
+share 6.07%; power 62.6 mW at TT over the workload; IR drop 1.06% on VSS and 1.25% on VDD;
+stage-slack spread 199.9 ps.
 
 Not done
 --------
 
-- The ECO stage with the layout written before its extraction was not run on this layout, and no
-  second ECO round was tried.
-- Splitting the clock leaves over the slew limit (commit 3f170d1) was placed in a trial only.
-- The stage-slack spread grew in this run with the same RTL (165.7 to 237.9 ps), because stage 4
-  now binds at -30.3 ps. Placement and tree changes move single stages by 40 to 140 ps.
-- The register arrivals by gating level were measured after the tree, not on the routed layout.
+- The ECO route still stops once at DRT-1231 and then routes the whole block again (72 minutes).
+  A probe with the pin's nets named before the first route in a fresh session is described in
+  ``eco_stage.rst``; it was not carried into the ECO stage.
+- No second clean-checkout run was made to show that the flow repeats on another machine; the
+  figures rest on this machine's tools at 8 threads.

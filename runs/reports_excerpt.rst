@@ -2,8 +2,8 @@ Report excerpts
 ===============
 
 This file is written by ``runs/reports_excerpt.py`` from the reports that ``make reports`` puts in
-``build/reports/``, so it is regenerated rather than edited. Run: ECO stage on the release layout,
-commit 05de6e9.
+``build/reports/``, so it is regenerated rather than edited. Run: release run 1.0, clean checkout of
+commit f30d519.
 
 Power
 -----
