@@ -59,7 +59,8 @@ clean-flow:
 # ECO
 # The ECO stage repairs what is left on the routed layout, with the sign-off parasitics of that
 # layout, and writes the final layout as the flow variant eco: flow/eco.tcl splits the nets that are
-# over the slew limit and routes them again, flow/eco_swap.tcl then repairs setup by Vt swaps.
+# over the slew limit and routes them again, flow/eco_swap.tcl then repairs setup and hold by Vt
+# swaps.
 FINAL = $(WORK_HOME)/results/asap7/sus_node/eco
 ECO_PARASITICS = build/eco/parasitics
 ECO = $(ORFS) FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(RESULTS) ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics
@@ -76,8 +77,14 @@ $(ECO_PARASITICS)/parasitics/SS.spef: $(RESULTS)/6_final.odb
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl flow/eco_swap.tcl
+# The routed session and the swap session are separate targets, so that a change to the swaps
+# does not route the layout again.
+$(FINAL)/6_1_route.spef: $(FINAL)/6_1_route.odb
+
+$(FINAL)/6_1_route.odb: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_route
+
+$(FINAL)/6_final.gds: $(FINAL)/6_1_route.odb flow/eco_swap.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_fill
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ECO) do-6_report do-gds

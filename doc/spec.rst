@@ -542,9 +542,15 @@ adjacent rows are routed again. The stage then extracts the routed layout and
 repairs setup at SS by swapping the cells of the failing paths from RVT or LVT
 to their SLVT flavour, up to 10 ps of slack. The flavours share outline and
 pins, so a swap needs no routing and the extracted parasitics stay exact; a
-swap is kept only if the hold slack through the cell stays at 5 ps or more at
-SS and FF, or does not get worse. Flops are not swapped, since a faster flop
-shortens every hold path from it, the scan paths too. The resizer is not used
+swap is kept only if the hold slack through the cell stays at 10 ps or more at
+SS and FF, or does not get worse. Flops are not swapped for setup, since a
+faster flop shortens every hold path from it, the scan paths too. Hold is then
+repaired at SS and FF up to 10 ps by swapping the cells of the failing paths,
+flops included, from LVT or SLVT to RVT, each swap kept only if the setup slack
+through the cell stays at 10 ps or more or does not get worse. The 10 ps cover
+the 4 to 6 ps by which flat timing at a top reads hold inside a block worse
+than the block alone ('closing: tool traps between a stock flow and sign-off',
+section "asap7, at 20,000 cells and more"). The resizer is not used
 in the ECO stage: with parasitics read from SPEF, this OpenROAD gives it no
 parasitics source, and it timed the changed nets with wire load models. The
 ECO stage mends leftovers of a few picoseconds. A larger miss

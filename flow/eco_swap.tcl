@@ -24,10 +24,11 @@ source $::env(SUS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Setup is repaired up to this slack, in ps, and a setup swap may not take hold below the floor.
-# Hold is repaired up to its own target.
+# Hold is repaired up to its own target. Flat timing at a top reads hold inside a block 4 to 6 ps
+# worse than the block alone, so the block keeps 10 ps.
 set setup_target 10.0
-set hold_floor 5.0
-set hold_target 2.0
+set hold_floor 10.0
+set hold_target 10.0
 
 proc worst_slack { delay corner } {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
