@@ -8,7 +8,7 @@ specification and the interface specification.
 
 The block is **not signed off** (section "Open items"). This is release 1.0.
 Figures that depend on the layout come from the final layout (release run 1.0,
-a clean checkout of commit f30d519 built with ``make signoff`` and
+a clean checkout of commit c0ea7d7 built with ``make signoff`` and
 ``make views``) and are collected in the table of section "Layout figures", so
 that a later run only has to renew that table, the pin map and the report
 excerpt.
@@ -351,7 +351,7 @@ Layout figures
 --------------
 
 Every row comes from the final layout (release run 1.0, clean checkout of
-commit f30d519, ``runs/release_1_0.rst``), except where the source
+commit c0ea7d7, ``runs/release_1_0.rst``), except where the source
 column names the constraints or another run. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
@@ -384,7 +384,7 @@ power, stage-slack and fanout rows are excerpted in
      - SS +1.9 ps, TT +109.7 ps, FF +166.2 ps
      - final layout, sign-off
    * - hold slack, both modes
-     - SS +32.0 ps, TT +18.9 ps, FF +3.6 ps
+     - SS +32.0 ps, TT +21.5 ps, FF +10.2 ps
      - final layout, sign-off
    * - static IR drop (estimate)
      - VSS 1.06% (7.44 mV), VDD 1.25% (8.76 mV), against 3%
@@ -442,10 +442,11 @@ The following are not signed off on the final layout, and each stands in
   against 120 ps (stage 6 at +9.6 ps, stage 8 at +209.5 ps).
 
 Setup at SS in ``func`` passes with 1.9 ps to spare (from ``res_ready`` into a
-clock-gate enable), and hold at FF with 3.6 ps (into an SRAM write-data pin).
-The sign-off command's closing notes report hold inside a block 4 to 6 ps
-worse in flat timing at a top than alone, so the chip's flat timing should
-check the block's hold paths at FF; the block does not keep that margin.
+clock-gate enable). Hold passes with 10.2 ps at FF (into an SRAM write-data
+pin). The sign-off command's closing notes report hold inside a block 4 to
+6 ps worse in flat timing at a top than alone, and the ECO stage keeps 10 ps
+of hold in the block for that reason, so the chip's flat timing should still
+find the block's hold paths met at FF.
 The timing models hold the block at the port slews of ``BUFx4`` drivers
 (``views/README.rst``): a top that drives a port with a sharper edge sees the
 block's paths from it up to about 11 ps (SS) earlier than the models say.

@@ -207,8 +207,8 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0
      - 0 judged; routing check passes
      - 15,731 (cells, taps and SRAMs)
-     - eco_stage.rst (the same final layout as release run 1.0)
-   * - release run 1.0, clean checkout (final layout)
+     - eco_stage.rst (the same final layout as the release run of f30d519)
+   * - release run of f30d519, clean checkout (superseded)
      - f30d519
      - flow, ECO stage, views, sign-off (SIGNOFF OPEN, rtl open; --release: SIGNOFF FAIL)
      - +1.9 (sign-off)
@@ -217,7 +217,27 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - 0
      - 0 judged; routing check passes
      - 15,731 (cells, taps and SRAMs)
-     - release_1_0.rst (every database has the SHA-1 of the rows above)
+     - release_run_f30d519.rst (every database has the SHA-1 of the rows above)
+   * - ECO swaps with 10 ps of hold, on the routed ECO database of f30d519's release run
+     - 28619ec and the change of c0ea7d7
+     - Vt swaps, sign-off
+     - +1.9 (sign-off)
+     - 0.000
+     - +32.0 (SS), +10.2 (FF)
+     - 0
+     - 0 judged; routing check passes
+     - 15,731 (cells, taps and SRAMs)
+     - eco_hold_margin.rst
+   * - release run 1.0, clean checkout (final layout)
+     - c0ea7d7
+     - flow, ECO stage, views, sign-off (SIGNOFF OPEN, rtl open; --release: SIGNOFF FAIL)
+     - +1.9 (sign-off)
+     - 0.000
+     - +32.0 (SS), +10.2 (FF)
+     - 0
+     - 0 judged; routing check passes
+     - 15,731 (cells, taps and SRAMs)
+     - release_1_0.rst (final layout equal to the row above)
    * - clock skew between gating levels
      - ea85d8f, on the third pass's placed database
      - clock tree and repair

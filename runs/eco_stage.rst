@@ -7,8 +7,9 @@ of a flow stage up to the routed layout changed (``git diff 9181094 05de6e9`` to
 and view scripts, the own checks and the documents), so the routed database of the release run was
 copied into a clone of 05de6e9 and only the ECO stage, the views and the sign-off ran there, at 8
 threads (``make build/flow/results/asap7/sus_node/eco/6_final.gds``, then ``make views`` and ``make
-signoff``). Its layout (flow variant ``eco``) is the final layout. Release run 1.0
-(``release_1_0.rst``), a clean checkout of f30d519, rebuilt this layout with the same SHA-1.
+signoff``). The release run of f30d519 (``release_run_f30d519.rst``), a clean checkout, rebuilt
+this layout with the same SHA-1. The hold target of the swaps was later raised from 2 to 10 ps
+(``eco_hold_margin.rst``).
 
 Cause
 -----

@@ -3,7 +3,7 @@ Report excerpts
 
 This file is written by ``runs/reports_excerpt.py`` from the reports that ``make reports`` puts in
 ``build/reports/``, so it is regenerated rather than edited. Run: release run 1.0, clean checkout of
-commit f30d519.
+commit c0ea7d7.
 
 Power
 -----
@@ -27,42 +27,42 @@ every cycle, with or without an access, so its idle figure is close to its full-
      - total
    * - TT
      - full load
-     - 7.670
-     - 5.808
+     - 7.669
+     - 5.807
      - 5.825
-     - 19.303
+     - 19.302
      - 0.100
      - 29.925
-     - 49.228
+     - 49.227
    * - TT
      - idle
      - 0.107
-     - 0.616
-     - 1.331
-     - 2.054
+     - 0.615
+     - 1.330
+     - 2.053
      - 0.133
      - 29.876
-     - 31.929
+     - 31.928
    * - SS
      - full load
-     - 6.490
-     - 4.972
-     - 4.825
-     - 16.286
-     - 0.800
+     - 6.489
+     - 4.969
+     - 4.824
+     - 16.283
+     - 0.799
      - -
      - -
    * - SS
      - idle
-     - 0.632
-     - 0.741
+     - 0.631
+     - 0.739
      - 1.227
-     - 2.600
-     - 1.036
+     - 2.597
+     - 1.035
      - -
      - -
 
-Idle standard-cell power against full load: 10.64% at TT, 15.96% at SS (the specification's limit is
+Idle standard-cell power against full load: 10.64% at TT, 15.95% at SS (the specification's limit is
 15% at TT).
 
 Stage slack

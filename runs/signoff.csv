@@ -9,10 +9,10 @@ sus_node,core_area_um2,27090.8
 sus_node,die_area_um2,28919.5
 sus_node,excepted_endpoints,528
 sus_node,exceptions,12
-sus_node,hold_slack_ns,0.003632
+sus_node,hold_slack_ns,0.010213
 sus_node,max_delays_ns,10.941
 sus_node,period_ns,0.941
-sus_node,power_mw,62.6196
+sus_node,power_mw,62.6185
 sus_node,setup_slack_ns,0.001852
 sus_node,synth_cells,67381
 sus_node,timed_endpoints,41314
