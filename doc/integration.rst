@@ -267,8 +267,8 @@ bring-up, and shift, threshold and cap can change between groups.
    * - shift
      - 5:2
      - 0
-     - when the tail pops the first entry of the next group after the transfer
-       has landed, and held to the end of that group's selection
+     - when the tail pops the first entry of a group after the transfer has
+       landed, and held to the end of that group's selection
    * - threshold
      - 26:11
      - 0xFFFF
@@ -281,7 +281,7 @@ bring-up, and shift, threshold and cap can change between groups.
 Node 0 has head set, node 7 has tail set, and the nodes between have neither.
 A node used alone has both. Every update must carry the same head and tail,
 since only the first transfer after ``rst_n`` takes them. A ``ring_update``
-during a group acts from the next group, so one group always uses one
+during a group acts from a later group, so one group always uses one
 configuration. A ``ring_update`` while a transfer is in flight stays pending
 and is sent after it.
 

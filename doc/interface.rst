@@ -5,6 +5,8 @@ The node has four interfaces on ``clk`` (channel input, chain input, chain
 output and results), a serial register ring on ``ring_clk``, and the scan ports.
 Every output comes from a flop, and every input is registered at its first use.
 Handshakes take a transfer at a rising edge where valid and ready are both high.
+Once raised, ``res_valid`` and the result beat hold until they are taken. The
+channel source may withdraw or change a beat that has not been taken.
 
 Ports
 -----
@@ -297,7 +299,8 @@ entry, a plain 24-bit add that cannot overflow.
   entry's last flag differs, the chain misalignment counter is incremented and
   nothing else changes.
 - Entries that arrive before the node has its configuration are kept in the
-  upstream FIFO and are added once the configuration has arrived.
+  upstream FIFO and are added once the configuration has arrived. A head drops
+  them.
 
 
 Results
@@ -308,8 +311,9 @@ in selection order, one beat each, with ``res_last`` on the final beat. A group
 gives between 1 and cap beats. A group with no selectable user (every norm
 zero) gives one beat with ``res_empty`` and ``res_last`` set and ``res_user`` 0.
 ``res_empty`` is never set without ``res_last``. The beats come from a 16-entry
-index FIFO, and the selection waits while it is full. In a node that is not tail
-``res_valid`` stays low.
+index FIFO that counts the beat on the port, and the selection waits while it is
+full. The selection and turnaround bounds of the specification hold while the
+FIFO has room. In a node that is not tail ``res_valid`` stays low.
 
 
 Register ring
@@ -368,7 +372,9 @@ Each node holds a 123-bit segment ``S[122:0]`` on ``ring_clk``, and
    * - 98:91
      - worst turnaround
      - 0
-     - largest turnaround of the last completed selection, in cycles
+     - largest turnaround of the last completed selection, in cycles, 0 when
+       the selection had no turnaround (for example cap 1 or 2, or an empty
+       group)
    * - 114:99
      - selection cycles
      - 0
@@ -388,7 +394,8 @@ next round, with the pivot-row read included.
 Strobes
 ~~~~~~~
 
-Only one strobe acts in a ``ring_clk`` cycle, in this priority:
+A strobe acts at the ``ring_clk`` edge that samples it, with ``ring_in`` of
+that edge. Only one strobe acts in a cycle, in this priority:
 
 1. ``ring_capture`` loads ``S[26:0]`` from the ring's configuration registers
    and ``S[122:27]`` from the counter shadow.
@@ -405,11 +412,14 @@ Configuration in force
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The tail takes shift, threshold and cap together when it pops the first entry
-  of a group, and holds them until that group's selection ends. A
-  ``ring_update`` during a group takes effect from the next group.
+  of a group, and holds them until that group's selection ends. A transfer lands
+  within 10 ``ring_clk`` cycles of its ``ring_update`` while the compute side is
+  out of reset, and a group whose first entry is popped after it has landed
+  uses it.
 - Head and tail are taken only from the first configuration transfer after a
-  compute reset, before any port accepts a transfer. A ``ring_update`` while
-  running changes shift, threshold and cap only.
+  compute reset, before any port accepts a transfer. A ``ring_update`` that acts
+  after ``rst_n`` is released may miss that transfer, and then changes shift,
+  threshold and cap only, as does a ``ring_update`` while running.
 - Until that first transfer has completed, ``ch_ready``, ``chain_in_credit``,
   ``chain_out_valid`` and ``res_valid`` are low.
 
@@ -417,10 +427,10 @@ Counters
 ~~~~~~~~
 
 The counters live on ``clk`` and are cleared by ``rst_n``, not by
-``ring_rst_n``. The ring sees them through a shadow that is at most about 10
+``ring_rst_n``. The ring sees them through a shadow that is at most 10
 ``ring_clk`` cycles old. While the compute side is in reset the shadow keeps its
-last value, and after a ring reset it is cleared and refilled within about 10
-``ring_clk`` cycles.
+last value, and after a ring reset it is cleared and refilled within 10
+``ring_clk`` cycles of the release.
 
 
 Clock-domain crossings
@@ -534,7 +544,7 @@ Conflicts and ordering
      - Cannot happen. Slots are written and read in the same order, and a slot
        is written again only after its pass has ended.
    * - A ``ring_update`` during a group
-     - Takes effect from the next group. Head and tail do not change.
+     - The group keeps the values it started with. Head and tail do not change.
    * - Tail-store writes collide on a Gram-store bank (an entry and its
        conjugate, or consecutive entries)
      - The writes wait in per-bank queues. The order between banks is free, and

@@ -410,7 +410,7 @@ entry (31,31) has landed, with every queued write done.
 The tail takes shift, threshold and cap together when it pops the first entry of
 a group, which can only happen after the previous selection has ended, and holds
 them until the end of that group's selection. A ``ring_update`` during a group
-therefore acts from the next group, and rounding and selection of one group
+therefore acts from a later group, and rounding and selection of one group
 always use one configuration.
 
 Head and tail are loaded once after each compute reset, from the first
@@ -430,8 +430,9 @@ Cycle budgets
      - Bound
      - Derived value at 8 lanes
    * - Gram pass
-     - 8,448 / ``LANES``
-     - 1,056 cycles
+     - 8,448 / ``LANES``, back-to-back passes start 8,448 / ``LANES`` + 1
+       cycles apart
+     - 1,056 cycles, passes 1,057 cycles apart
    * - chain hop
      - 5 cycles
      - 3 cycles
@@ -448,6 +449,7 @@ Cycle budgets
 Gram pass
   A group has 528 entries of 16 antennas, which is 8,448 complex products. Each
   lane does one product a cycle, so the pass takes 8,448 / ``LANES`` cycles.
+  The sequencer takes one more cycle to start the next slot.
 
 Selection worst case
   The worst case is cap 16 with nothing dropped. Round t has 31 - t candidates,
