@@ -1,5 +1,7 @@
 // Chain hop: west port registers, upstream and own FIFOs, the I/Q adder and the east port registers.
-module chain_unit (
+module chain_unit #(
+  parameter int LANES = 8                  // own FIFO depth
+) (
   input  logic        clk,                 // ungated
   input  logic        gclk,                // u_cg_chain
   input  logic        rst,
@@ -114,7 +116,7 @@ module chain_unit (
 
   chain_fifo #(
     .WIDTH        (49),
-    .POINTER_BITS (3)
+    .POINTER_BITS ($clog2(LANES))
   ) u_own_fifo (
     .clk       (gclk),
     .rst       (rst),

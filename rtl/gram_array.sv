@@ -23,18 +23,22 @@ module gram_array #(
 );
 
   localparam int HALVES = 16 / LANES;
-  localparam logic [3:0] OWN_FIFO_DEPTH = 4'd8;
 
   // OWN FIFO CREDITS
-  // Counted on the ungated clock because own_pop can arrive while the array clock is stopped.
-  logic [3:0] own_credits;
-  logic       credit_take;
+  // Counted on the ungated clock because own_pop can arrive while the array clock is stopped. The own FIFO in
+  // chain_unit holds LANES entries, because at 16 lanes an entry a cycle needs about 10 credits to cover the
+  // loop from credit_take through the pipeline and the FIFO back to own_pop.
+  localparam int OWN_FIFO_DEPTH = LANES;
+  localparam int CREDIT_BITS = $clog2(OWN_FIFO_DEPTH + 1);
+
+  logic [CREDIT_BITS-1:0] own_credits;
+  logic                   credit_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      own_credits <= OWN_FIFO_DEPTH;
+      own_credits <= CREDIT_BITS'(OWN_FIFO_DEPTH);
     end else begin
-      own_credits <= own_credits + {3'b000, own_pop} - {3'b000, credit_take};
+      own_credits <= own_credits + CREDIT_BITS'(own_pop) - CREDIT_BITS'(credit_take);
     end
   end
 
@@ -52,7 +56,7 @@ module gram_array #(
 
   assign pass_start = !pass_active && slot_ready;
   assign phase_last = (HALVES == 1) || read_phase;
-  assign credit_take = pass_active && !read_phase && (own_credits != 4'd0);
+  assign credit_take = pass_active && !read_phase && (own_credits != '0);
   assign issue = credit_take || (pass_active && read_phase);
   assign entry_done = issue && phase_last;
   assign last_entry = (row_user == 5'd31) && (column_user == 5'd31);
@@ -286,7 +290,7 @@ module gram_array #(
   logic pass_running;
   logic pipeline_busy;
 
-  assign pass_running = pass_active && ((own_credits != 4'd0) || own_pop);
+  assign pass_running = pass_active && ((own_credits != '0) || own_pop);
   assign pipeline_busy = issue_valid || (|token_valid) || own_push || slot_take || slot_free;
   assign gram_busy = pass_running || (slot_ready && !pass_active) || pipeline_busy;
 

@@ -28,6 +28,8 @@ module ring_cfg_cdc (
   logic        ack_q;
   logic        want_q;
   logic        armed_q;
+  logic [5:0]  settle_q;   // clk cycles since comp_rst, saturating
+  logic        settled;
   logic        req_comp;
   logic        take;
   logic        accept;
@@ -90,11 +92,21 @@ module ring_cfg_cdc (
   end
 
   // ACKNOWLEDGE
-  // A request already high when comp_rst ends is acknowledged without a copy
-  // (armed_q low). It may hold data from before a ring reset, and the ring
-  // answers the still pending want with its current configuration.
+  // Every request seen within 63 cycles after comp_rst ends is acknowledged
+  // without a copy (armed_q low). Its hold register may have been loaded before
+  // rst_n was released, or at power-up by a ring side that its own reset has
+  // not reached yet, which takes up to four ring_clk cycles. The ring answers
+  // the still pending want with its current configuration.
   assign take = req_comp & ~ack_q;
   assign accept = take & armed_q;
+  assign settled = &settle_q;
+
+  always_ff @(posedge clk) begin
+    if (comp_rst)
+      settle_q <= 6'd0;
+    else if (~settled)
+      settle_q <= settle_q + 6'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (comp_rst)
@@ -108,7 +120,7 @@ module ring_cfg_cdc (
   always_ff @(posedge clk) begin
     if (comp_rst)
       armed_q <= 1'b0;
-    else if (~req_comp)
+    else if (settled & ~req_comp)
       armed_q <= 1'b1;
   end
 

@@ -20,6 +20,7 @@ module ring_count_cdc (
   logic        req_comp;
   logic        take;
   logic        sample;
+  logic        clear;
   logic [95:0] snapshot_q;
 
   // SYNCHRONIZERS
@@ -57,9 +58,12 @@ module ring_count_cdc (
   // SNAPSHOT
   // After comp_rst a request that is already high is acknowledged with the old
   // snapshot. The ring may be sampling the snapshot for that request, so it
-  // must not change until a fresh request is seen.
+  // must not change until a fresh request is seen. The snapshot is cleared
+  // during comp_rst only while the request is seen low, when the ring cannot
+  // be copying it, so that a power-up value never reaches the shadow.
   assign take = req_comp & ~ack_q;
   assign sample = take & armed_q & ~comp_rst;
+  assign clear = comp_rst & ~req_comp;
 
   always_ff @(posedge clk) begin
     if (comp_rst)
@@ -78,7 +82,9 @@ module ring_count_cdc (
   end
 
   always_ff @(posedge clk) begin
-    if (sample)
+    if (clear)
+      snapshot_q <= '0;
+    else if (sample)
       snapshot_q <= counters;
   end
 

@@ -285,7 +285,9 @@ module sus_node #(
   logic [47:0] tail_data;
   logic        sel_done;
 
-  chain_unit u_chain (
+  chain_unit #(
+    .LANES (LANES)
+  ) u_chain (
     .clk              (clk),
     .gclk             (chain_clk),
     .rst              (chain_rst),
