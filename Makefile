@@ -84,7 +84,7 @@ $(FINAL)/6_1_route.spef: $(FINAL)/6_1_route.odb
 $(FINAL)/6_1_route.odb: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_route
 
-$(FINAL)/6_final.gds: $(FINAL)/6_1_route.odb flow/eco_swap.tcl
+$(FINAL)/6_final.gds: $(FINAL)/6_1_route.odb flow/eco_swap.tcl flow/eco_leakage.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_fill
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(ECO) do-6_report do-gds

@@ -1,7 +1,8 @@
 # ECO STAGE, SECOND SESSION: TIMING REPAIR BY VT SWAPS
 # Reads the layout that flow/eco.tcl routed, with the parasitics extracted from it. Cells of the
-# paths that miss setup at the slow corner go to their SLVT flavour, and cells of the paths that
-# miss hold go to their RVT flavour. The kit's RVT, LVT and SLVT cells have the same outline and
+# paths that miss setup at the slow corner go to their SLVT flavour, cells with a wide setup margin
+# go to a slower flavour for leakage (flow/eco_leakage.tcl), and cells of the paths that miss hold go
+# to their RVT flavour. The kit's RVT, LVT and SLVT cells have the same outline and
 # pins (their LEF views differ only in the implant layers), so a swap needs no placement and no
 # routing, and the parasitics stay exact: the timing seen here is the timing that sign-off sees.
 # A setup swap is kept only if the hold slack through the cell stays at or above the hold floor at
@@ -146,6 +147,10 @@ for {set round 1} {$round <= 10} {incr round} {
   report_state "setup round $round"
 }
 
+# LEAKAGE
+source [file join [file dirname [info script]] eco_leakage.tcl]
+report_state "leakage recovery"
+
 # HOLD
 for {set round 1} {$round <= 10} {incr round} {
   set ends {}
@@ -186,6 +191,14 @@ foreach entry [lsort -index 0 $swapped] {
 foreach name [lsort $refused] {
   puts "  refused  $name"
 }
+set flavours {}
+foreach entry $leakage_swapped {
+  lassign $entry name master
+  regexp {_ASAP7_75t_(\w+)$} $master -> from
+  regexp {_ASAP7_75t_(\w+)$} [get_property [get_cells $name] ref_name] -> to
+  dict incr flavours "$from to $to"
+}
+puts "ECO leakage swaps: [llength $leakage_swapped] ([join [lmap {pair count} $flavours { list $count $pair }] {, }])"
 report_state "after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
