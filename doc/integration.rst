@@ -223,12 +223,14 @@ reset. ``ring_rst_n`` and the ring strobes are also common to the eight nodes.
 The bring-up sequence is:
 
 1. Start ``clk`` and ``ring_clk`` and assert both resets for at least their
-   minimum lengths.
+   minimum lengths. At power-up ``ring_rst_n`` must be asserted no later than
+   10 ns after ``rst_n`` is released, since the ring side runs from its
+   power-up state until its own reset has acted.
 2. Release ``ring_rst_n`` and keep ``rst_n`` asserted.
 3. Shift the configuration of all eight nodes into the ring and pulse
    ``ring_update`` (section "Register ring").
 4. Release ``rst_n``. Each node asks for its configuration and takes it with
-   head and tail. Until then ``ch_ready``, ``chain_in_credit``,
+   head and tail, at the earliest 63 ``clk`` cycles after its reset ends. Until then ``ch_ready``, ``chain_in_credit``,
    ``chain_out_valid`` and ``res_valid`` stay low.
 5. Send channel groups to every node in the same order.
 

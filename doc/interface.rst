@@ -429,8 +429,10 @@ Counters
 The counters live on ``clk`` and are cleared by ``rst_n``, not by
 ``ring_rst_n``. The ring sees them through a shadow that is at most 10
 ``ring_clk`` cycles old. While the compute side is in reset the shadow keeps its
-last value, and after a ring reset it is cleared and refilled within 10
-``ring_clk`` cycles of the release.
+last value. The first copy after that reset holds the cleared counters, also at
+power-up, or the last snapshot before the reset if the ring side held its
+request through the whole reset. After a ring reset the shadow is cleared and
+refilled within 10 ``ring_clk`` cycles of the release.
 
 
 Clock-domain crossings
@@ -452,9 +454,11 @@ Configuration, ring to ``clk``:
    side drops the acknowledge on seeing the request low.
 
 The compute side asks for the configuration from its reset until it has taken
-a transfer, and it does not acknowledge while in reset. A request that is
-already high when its reset ends is acknowledged without a copy, because its
-data may be older than the last update or than a ring reset. The ring side, still
+a transfer, and it does not acknowledge while in reset. Every request seen in
+the first 63 ``clk`` cycles after its reset ends, and a request still high after
+them, is acknowledged without a copy, because its data may have been loaded
+before ``rst_n`` was released, before the last update or a ring reset, or at
+power-up before the ring's own reset had acted. The ring side, still
 seeing the compute side ask, then sends its current configuration. The first
 transfer taken after ``rst_n`` therefore carries the configuration registers as
 they are after release, with head and tail. A ``ring_update`` while a transfer
@@ -465,15 +469,18 @@ The counter crossing from ``clk`` to the ring runs freely. The ring side raises
 its request whenever it is idle. The compute side copies the counters into the
 snapshot register and raises its acknowledge. The ring side then copies the
 snapshot into the shadow and drops its request, and the compute side drops its
-acknowledge.
+acknowledge. A request that is already high when the compute reset ends is
+acknowledged without a new snapshot, because the ring side may still be copying
+the old one. While the compute side is in reset and sees the request low, no
+copy can be under way, and the snapshot register is cleared.
 
 A reset of either side alone leaves request and acknowledge consistent and makes
 no false transfer:
 
-- A compute reset during a configuration transfer drops the acknowledge. The
-  request still high after release is acknowledged without a copy, and the ring
-  side then sends its current configuration, which is taken with head and
-  tail.
+- A compute reset during a configuration transfer drops the acknowledge. A
+  request still high after release, or raised in the first 63 ``clk`` cycles
+  after it, is acknowledged without a copy, and the ring side then sends its
+  current configuration, which is taken with head and tail.
 - A ring reset during a configuration transfer drops the request. The hold
   register is not reset, so the transfer lands whole with its held data or not
   at all. The ring reset sends nothing by itself. The next transfer starts on a
@@ -517,6 +524,11 @@ cycle is served as stated below.
      - as above on each side
      - The compute side takes head and tail from the first transfer after
        ``rst_n`` is released.
+
+At power-up ``ring_rst_n`` must be asserted no later than one ``ring_clk``
+cycle (10 ns) after ``rst_n`` is released. Until its synchronized reset has
+acted, the ring side runs from its power-up state and can offer a transfer,
+which the compute side takes once its first 63 cycles out of reset have passed.
 
 A compute reset of one node alone leaves the chain inconsistent, since its
 FIFOs clear without credit pulses and its credit counter grants 8 entries to a

@@ -229,7 +229,7 @@ Units and pipeline
      - gate ``u_cg_gram``
    * - chain
      - ``chain_``
-     - west input register, upstream FIFO (8, with bypass), own FIFO (8),
+     - west input register, upstream FIFO (8, with bypass), own FIFO (``LANES``),
        24-bit I/Q adder, east output register
      - gate ``u_cg_chain``, credits on ``clk``
    * - tail store
@@ -264,7 +264,10 @@ cycles, reading banks 0 and 1 (antennas 0 to 7) and then banks 2 and 3 (antennas
 8 to 15), and lane l takes antenna l of the half. At 16 lanes all four banks are
 read every cycle. The lane is pipelined as operand registers, the four 8x8
 products, the complex add, the adder tree and the accumulator. The own FIFO
-holds 8 entries, and the Gram array stalls rather than overflow it.
+and the Gram array's credit count for it hold ``LANES`` entries, because at 16
+lanes an entry a cycle needs about 10 credits to cover the loop from the credit
+count through the lane pipeline and the FIFO back to the pop. The Gram array
+stalls rather than overflow it.
 
 Chain
 ~~~~~
@@ -592,7 +595,8 @@ on the ungated clock, and their enables gate them. At idle (clock running, no
 group pending) only control, handshakes, credits, counters and the ring stay
 clocked. The lower levels of the tree alone would exceed the idle limit, which is
 why the gates sit near the root. Idle standard-cell power must be at most 15% of
-the tail node's full-load power, both at the typical power corner.
+the tail node's full-load power, both at the slow corner (SS) and at the
+typical power corner (TT).
 
 Each reset passes a two-stage synchronizer in its own domain and is then
 distributed as a synchronous active-high reset, with one register stage per unit
