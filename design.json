@@ -65,17 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=head",
+      "+test=head,gram_rate",
       "+test=middle",
       "+test=alone",
       "+test=extreme",
       "+test=parity",
       "+test=ring",
-      "+test=resets",
-      "+test=resets_alone",
-      "+test=reset_sweep",
-      "+test=ring_reset_sweep",
-      "+test=boundary"
+      "+test=resets,resets_alone",
+      "+test=reset_sweep,ring_reset_sweep,update_reset",
+      "+test=boundary",
+      "+test=power_up +ring_offset_ps=3000 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=shadow +capture_after=6 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -176,7 +176,9 @@ module sus_node_tb;
   int res_hold_slot = -1;          // slot whose first result starts a hold of res_hold_first cycles
   int res_hold_first = 0;
   bit selection_figures = 1'b1;
-  int credit_mode = 0;             // 0 prompt, 1 random delays, 2 random delays and holds
+  int credit_mode = 0;             // 0 prompt, 1 random delays, 2 random delays and holds, 3 fixed delay
+  int credit_fixed = 3;            // cycles from an entry to its credit in mode 3
+  bit credit_gate = 1'b0;          // mode 3 holds every credit while set
   int credit_delay_max = 4;
   int hold_per_mille = 2;
   int hold_min = 40;
@@ -198,6 +200,8 @@ module sus_node_tb;
 
   // NEIGHBOUR STATE
   bit fresh = 1'b0;                // first edge after the neighbours left reset
+  bit reset_applied = 1'b0;        // rst_n has acted since power-up
+  bit tail_out_reported = 1'b0;
   longint reset_cycles = 0;
   longint progress_cycle = 0;
   int rst_low_edges = 0;
@@ -243,6 +247,9 @@ module sus_node_tb;
   int entries_seen = 0;
   int credits_sampled = 0;
   int credits_history [0:CREDIT_LAG];
+  longint credit_due [0:15];
+  int due_head = 0;
+  int due_count = 0;
   int long_zero_runs = 0;
   int long_zero_total = 0;
   int groups_out = 0;
@@ -481,6 +488,9 @@ module sus_node_tb;
       credits_history[i] = 0;
     zero_run = 0;
     long_zero_runs = 0;
+    due_head = 0;
+    due_count = 0;
+    tail_out_reported = 1'b0;
     groups_out = 0;
     res_slot = 0;
     res_beat = 0;
@@ -602,9 +612,11 @@ module sus_node_tb;
     logic [47:0] expected;
     bit expected_last;
     if (chain_out_valid) begin
-      if (is_tail)
-        fail("a tail node raised chain_out_valid");
-      else begin
+      if (is_tail) begin
+        if (!tail_out_reported)
+          fail("a tail node raised chain_out_valid");
+        tail_out_reported = 1'b1;
+      end else begin
         if (node_credits <= 0)
           fail("a chain_out entry was sent without a credit");
         node_credits--;
@@ -635,6 +647,10 @@ module sus_node_tb;
         end
         down_next++;
         credits_owed++;
+        if (credit_mode == 3) begin
+          credit_due[(due_head + due_count) % 16] = cycle + credit_fixed - 1;
+          due_count++;
+        end
         entries_seen++;
         progress_cycle = cycle;
       end
@@ -669,6 +685,15 @@ module sus_node_tb;
     drv_chain_out_credit = 1'b0;
     if (is_tail) begin
       drv_chain_out_credit = junk_inputs ? 1'($urandom_range(1)) : 1'b0;
+      return;
+    end
+    if (credit_mode == 3) begin
+      if (!credit_gate && due_count > 0 && credit_due[due_head] <= cycle) begin
+        drv_chain_out_credit = 1'b1;
+        credits_owed--;
+        due_head = (due_head + 1) % 16;
+        due_count--;
+      end
       return;
     end
     if (hop_waiting) begin
@@ -770,14 +795,21 @@ module sus_node_tb;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
-      if (rst_low_edges >= 7)
+      if (rst_low_edges >= 7) begin
         await_config = 1'b1;
+        if (!reset_applied)
+          $asserton;
+        reset_applied = 1'b1;
+      end
     end else begin
       if (rst_high_edges == 0)
         rst_prior_low = rst_low_edges;
       rst_high_edges++;
       rst_low_edges = 0;
     end
+    // Outputs are judged only once rst_n has acted, because a power-up leaves every flop at random.
+    if (!reset_applied)
+      return;
     quiet = (!rst_n && rst_low_edges >= 7) || (rst_n && rst_prior_low >= 7 && rst_high_edges <= RESET_END);
     if (quiet && ch_ready)
       fail("ch_ready high while the compute side is in reset");
@@ -1616,11 +1648,260 @@ module sus_node_tb;
     final_checks("ring reset sweep end");
   endtask
 
-  // SEQUENCE
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case (test_name)
+  // rst_n across a ring_update that turns a head into a node alone
+  task automatic run_update_reset();
+    bit stopped;
+    int group;
+    int errors_before;
+    int points;
+    int failed_points;
+    int rise;
+    int rises [3] = '{0, 4, 9};
+    logic [26:0] alone_cfg;
+    logic [26:0] head_cfg;
+    realtime start;
+    load_case("resets_alone");
+    group = 0;
+    alone_cfg = with_cap(cfg_mem[group], 4);
+    head_cfg = {alone_cfg[26:11], 5'd3, alone_cfg[5:2] + 4'd2, 1'b0, 1'b1};
+    readout_each = 1'b0;
+    chan_gap_pct = 0;
+    res_ready_pct = 90;
+    points = 0;
+    failed_points = 0;
+    schedule_clear();
+    release_slots(0);
+    bring_up(head_cfg, 1'b0);
+
+    for (int fall = 8; fall <= 43; fall++)
+      for (int step = 0; step < 3; step++) begin
+        rise = rises[step];
+        errors_before = errors;
+
+        // head in force, no traffic
+        if (points > 0) begin
+          ring_pass(1'b0, 1'b0, head_cfg, 1'b0);
+          rst_assert();
+          schedule_clear();
+          release_slots(0);
+          ring_strobe_update(1'b0);
+          wait_ring(TRANSFER_WAIT);
+          compute_cfg = head_cfg;
+          rst_release(8, 1'b0);
+        end
+        while (!ch_ready)
+          @(negedge clk);
+
+        // The update is sampled at the ring edge 55 ns after start; rst_n falls and rises around it.
+        ring_pass(1'b0, 1'b0, alone_cfg, 1'b0);
+        @(negedge ring_clk);
+        start = $realtime;
+        fork
+          begin
+            #50.0;
+            ring_update = 1'b1;
+            #10.0;
+            ring_update = 1'b0;
+          end
+          begin
+            #(55.0 - fall);
+            rst_assert_now();
+            schedule_clear();
+            schedule_add(group, alone_cfg, cap_bit(alone_cfg));
+            release_slots(1);
+            #(fall + rise);
+            first_access = 1'b0;
+            bench_reset = 1'b0;
+            rst_n = 1'b1;
+            progress_cycle = cycle;
+          end
+        join
+        updates++;
+        ring_cfg = alone_cfg;
+        compute_cfg = alone_cfg;
+        ring_slot = 0;
+        run_tail(0, cycle + 6000, stopped);
+        if (stopped)
+          fail("no result list within 6,000 cycles");
+        points++;
+        if (errors > errors_before) begin
+          failed_points++;
+          fail($sformatf("update at %0.1f ns: rst_n fell %0d ns before it and rose %0d ns after it",
+                         start + 55.0, fall, rise));
+        end
+      end
+    $display("COVER update reset grid: %0d of %0d points failed", failed_points, points);
+    final_checks("update reset end");
+  endtask
+
+  // power-up from a random state, rst_n released before ring_rst_n
+  bit ring_held = 1'b0;
+  bit early_reported = 1'b0;
+
+  always @(posedge clk)
+    if (ring_held && reset_applied && !early_reported && (ch_ready || chain_in_credit || chain_out_valid || res_valid)) begin
+      fail($sformatf("ch_ready %0d chain_in_credit %0d chain_out_valid %0d res_valid %0d before ring_rst_n was released",
+                     ch_ready, chain_in_credit, chain_out_valid, res_valid));
+      early_reported = 1'b1;
+    end
+
+  task automatic run_power_up();
+    int offset_ps;
+    realtime rst_fall;
+    realtime ring_fall;
+    bit stopped;
+    if (!$value$plusargs("ring_offset_ps=%d", offset_ps))
+      offset_ps = 0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    load_case("middle");
+    chan_gap_pct = 5;
+    up_gap_pct = 10;
+    credit_mode = 1;
+    schedule_clear();
+    schedule_groups(0, 2);
+    compute_cfg = RING_DEFAULTS;
+    ring_cfg = RING_DEFAULTS;
+    rst_fall = (offset_ps < 0) ? 0.5 - offset_ps / 1000.0 : 0.5;
+    ring_fall = rst_fall + offset_ps / 1000.0;
+    $display("power-up: rst_n falls at %0.3f ns, ring_rst_n at %0.3f ns", rst_fall, ring_fall);
+    ring_held = 1'b1;
+    fork
+      begin
+        #(rst_fall);
+        rst_assert_now();
+        release_slots(1);
+        rst_release(8, 1'b0);
+      end
+      begin
+        #(ring_fall);
+        ring_rst_n = 1'b0;
+        #40.0;
+        ring_rst_n = 1'b1;
+        ring_held = 1'b0;
+        segment_config = '0;
+        segment_known = 1'b1;
+      end
+    join
+    for (int i = 0; i < 400 && !ch_ready; i++)
+      @(negedge clk);
+    if (!ch_ready)
+      fail("no configuration within 400 cycles of the ring reset's release");
+    run_chain(slot_count - 1, cycle + 20000, stopped);
+    if (stopped)
+      fail("the groups did not come out as a middle node's");
+    final_checks("power-up end");
+  endtask
+
+  // counter shadow read soon after a power-up from a random state
+  task automatic run_shadow();
+    int after;
+    bit stopped;
+    if (!$value$plusargs("capture_after=%d", after))
+      after = 6;
+    load_case("resets_tail");
+    chan_gap_pct = 3;
+    up_gap_pct = 3;
+    res_ready_pct = 85;
+    schedule_clear();
+    schedule_groups(0, 2);
+    bring_up(slot_cfg[0], 1'b0);
+
+    // No beat or entry until the capture, so every counter must read zero.
+    chan_limit = 0;
+    up_limit = 0;
+    repeat (after - 1) @(posedge ring_clk);
+    ring_pass(1'b1, 1'b1, 27'd0, 1'b0);
+    if (segment_seen[26:0] !== ring_cfg)
+      fail($sformatf("capture read configuration %07h, the ring holds %07h", segment_seen[26:0], ring_cfg));
+    if (segment_seen[122:27] !== '0)
+      fail($sformatf("capture %0d ring cycles after rst_n rose: groups %0d users %0d credit stalls %0d channel stalls %0d turnaround %0d selection %0d misalignments %0d, expected all zero",
+                     after, segment_seen[42:27], segment_seen[58:43], segment_seen[74:59], segment_seen[90:75],
+                     segment_seen[98:91], segment_seen[114:99], segment_seen[122:115]));
+    release_slots(1);
+    run_tail(slot_count - 1, NEVER, stopped);
+    final_checks("shadow end");
+  endtask
+
+  // Gram pass rate of a head with the channel store full and every credit back 3 cycles after its entry
+  task automatic run_gram_rate();
+    int lanes;
+    int worst;
+    int pairs;
+    longint interval;
+    bit stopped;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 8;
+    load_case("head");
+    chan_gap_pct = 0;
+    credit_mode = 3;
+    credit_fixed = 3;
+    credit_gate = 1'b1;
+    schedule_clear();
+    schedule_groups(0, 9);
+    bring_up(slot_cfg[0], 1'b0);
+    while (groups_written < 8)
+      @(negedge clk);
+    credit_gate = 1'b0;
+    run_chain(slot_count - 1, NEVER, stopped);
+
+    // The first pass waited for credits, so pairs start at slot 1. A pair counts only when the later group was
+    // written before the earlier pass began: at 16 lanes the ninth group's beats wait for cycles without a read.
+    worst = -1;
+    pairs = 0;
+    for (int s = 1; s + 1 < slot_count; s++) begin
+      if (slot_last_beat[s + 1] < 0 || slot_last_beat[s + 1] >= slot_first_out[s])
+        continue;
+      pairs++;
+      interval = slot_first_out[s + 1] - slot_first_out[s];
+      if (int'(interval) > worst)
+        worst = int'(interval);
+      if (interval > 8448 / lanes + 1)
+        fail($sformatf("groups %0d and %0d: first entries %0d cycles apart, at most %0d at %0d lanes",
+                       s, s + 1, interval, 8448 / lanes + 1, lanes));
+    end
+    if (pairs < 6)
+      fail($sformatf("%0d pairs of Gram passes with the next group written, at least 6 expected", pairs));
+    $display("COVER gram rate at %0d lanes: %0d pairs, worst %0d cycles", lanes, pairs, worst);
+    final_checks("gram rate end");
+  endtask
+
+  // Both resets, and the bench back to its defaults, between the tests of one run
+  task automatic power_cycle();
+    rst_assert();
+    ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+    schedule_clear();
+    chan_gap_pct = 5;
+    up_gap_pct = 5;
+    res_ready_pct = 80;
+    res_hold_per_mille = 0;
+    res_hold_slot = -1;
+    credit_mode = 0;
+    credit_delay_max = 4;
+    credit_gate = 1'b0;
+    hold_per_mille = 2;
+    hold_min = 40;
+    hold_max = 400;
+    junk_inputs = 1'b1;
+    hop_slots = 0;
+    mis_total = 0;
+    readout_each = 1'b1;
+    update_shift_slot = -1;
+    flip_flags_slot = -1;
+    readout_slot = -1;
+    ring_cfg = RING_DEFAULTS;
+    compute_cfg = RING_DEFAULTS;
+    segment_config = '0;
+    segment_known = 1'b0;
+    updates = 0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "head": run_head();
       "middle": run_middle();
@@ -1633,8 +1914,33 @@ module sus_node_tb;
       "resets_alone": run_resets("resets_alone");
       "reset_sweep": run_reset_sweep();
       "ring_reset_sweep": run_ring_reset_sweep();
-      default: fail({"unknown test ", test_name});
+      "update_reset": run_update_reset();
+      "power_up": run_power_up();
+      "shadow": run_shadow();
+      "gram_rate": run_gram_rate();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // SEQUENCE
+  // A run names one test, or several with commas between them, which then follow each other after both resets.
+  initial begin
+    int first;
+    int tests;
+    // The design's assertions hold only from a reset, and a power-up leaves the reset flops at random too.
+    $assertoff;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    first = 0;
+    tests = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        if (tests > 0)
+          power_cycle();
+        run_test(test_name.substr(first, i - 1));
+        tests++;
+        first = i + 1;
+      end
     // Selection and turnaround counts of a run with result holds include the waits for the index FIFO.
     if (is_tail && select_worst >= 0 && selection_figures) begin
       $display("FIGURE select_cycles %0d", select_worst);
