@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: own-checks $(OWN_CHECKS) cases test-model bench mutants synth floorplan place cts route finish eco early check-floorplan test signoff signoff-command clean-flow reports pin-map floorplan-picture
+.PHONY: own-checks $(OWN_CHECKS) cases test-model bench bench-lanes mutants synth floorplan place cts route finish eco early check-floorplan test signoff signoff-command clean-flow reports pin-map floorplan-picture
 
 # MODEL AND BENCH
 cases:
@@ -24,6 +24,10 @@ test-model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The 16-lane Gram rate, which the sign-off's bench cannot run, on a copy of the RTL.
+bench-lanes:
+	signoff/checks/bench_lanes.py design.json --threads $(NUM_CORES)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(NUM_CORES) --out build/signoff/mutants
@@ -90,7 +94,7 @@ $(FINAL)/6_final.gds: $(FINAL)/6_1_route.odb flow/eco_swap.tcl flow/eco_leakage.
 	$(ECO) do-6_report do-gds
 
 # CI AND SIGN-OFF
-test: test-model bench mutants place early check-floorplan
+test: test-model bench bench-lanes mutants place early check-floorplan
 
 # OWN CHECKS
 # The figures that the sign-off command does not measure, on the final layout.
