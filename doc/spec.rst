@@ -810,7 +810,8 @@ The Python model writes the test cases into ``tests/cases/``, building a chain o
 eight nodes for every group, so each case holds the node's channel data, its
 upstream partials, the expected chain output and the expected results. The
 self-checking testbench ``tb/sus_node_tb.sv`` is written from this specification
-and the interface specification, and the bench runs are selected by plusargs.
+and the interface specification, and the bench runs are selected by plusargs. A
+run may name several tests, which follow each other after both resets.
 
 .. list-table::
    :header-rows: 1
@@ -824,10 +825,12 @@ and the interface specification, and the bench runs are selected by plusargs.
      - ten random groups back to back, results against the model, and the
        figures group_cycles, gram_cycles, select_cycles, turnaround_cycles and
        hop_cycles (also the activity for power)
-   * - head
+   * - head, gram_rate
      - head
      - zero upstream operand, ignored chain input, no credits returned,
-       chain output against the model
+       chain output against the model, then nine groups whose first entries
+       must leave at most 8,448 / ``LANES`` + 1 cycles apart with every credit
+       returned 3 cycles after its entry
    * - middle
      - node 3
      - chain sum, credit rules, last-flag pairing, the hop
@@ -853,17 +856,29 @@ and the interface specification, and the bench runs are selected by plusargs.
      - each reset alone and both together at the minimum length, from a random
        start and in mid-traffic, and an access in the first cycle after each
        reset ends
-   * - reset_sweep, ring_reset_sweep
-     - tail
+   * - reset_sweep, ring_reset_sweep, update_reset
+     - tail, head and tail
      - a compute reset and a ring reset at each offset of a configuration
-       transfer, then the configuration in force for the next group
+       transfer, then the configuration in force for the next group, and a
+       ``ring_update`` that turns a head into a node alone inside a compute
+       reset (``rst_n`` falling 8 to 43 ns before it and rising 0 to 9 ns after)
+   * - power_up
+     - middle
+     - every flop random, ``rst_n`` released before ``ring_rst_n``: nothing
+       configured before the ring reset ends, the ring's defaults after it
+   * - shadow
+     - tail
+     - every flop random, a capture 6 ``ring_clk`` cycles after ``rst_n``
+       rises reads every counter as zero
    * - boundary
      - tail
      - short groups on which one LSB at a bit cut, a coefficient tie rounded up
        or r off by one changes the result list, and long ``res_ready`` holds
        that fill the index FIFO
 
-Turnaround, selection and hop figures are the worst over every run. Beside the
+Turnaround, selection and hop figures are the worst over every run. The sign-off
+runs the bench at the default ``LANES`` only, so ``make test`` also runs
+gram_rate on a copy of the RTL whose default is 16 (``bench_lanes.py``). Beside the
 bench runs, the sign-off runs the testbench on the netlists with gate-level
 simulation from random starts, and our own scripts run a four-state reset
 simulation in Icarus (no control output unknown after reset), the scan shift
