@@ -248,3 +248,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 10,659 (standard cells only)
      - clock_skew_trial.rst (level means 508.1, 488.0, 472.6 to 488.6, 483.1, 480.2 ps)
+   * - RTL comparison before the fanout copies, RTL of 1.0 and current RTL
+     - 6ca9fc5 and 8705534, flow of 6ca9fc5
+     - sign-off rtl only, up to global placement without IOs
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 14,732 (1.0) and 14,764 (current), after the copies
+     - rtl_check_current.rst (only the netlists with copies fail, in registers and macros)
