@@ -49,7 +49,7 @@ def power_section(reports):
                       "with or without an access, so its idle figure is close to its full-load one.")
     text += list_table(header, rows)
     text += paragraph(f"Idle standard-cell power against full load: {', '.join(shares)} "
-                      "(the specification's limit is 15% at TT).")
+                      "(the specification's limit is 15% at SS and at TT).")
     return text
 
 
