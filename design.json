@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=head,gram_rate",
-      "+test=middle",
+      "+test=middle,settle",
       "+test=alone",
       "+test=extreme",
       "+test=parity",

@@ -14,6 +14,7 @@ module sus_node_tb;
   localparam int SNAPSHOT_AGE = 20;        // ring cycles, twice the shadow's stated age
   localparam int TRANSFER_WAIT = 8;        // ring cycles for a configuration transfer to land
   localparam int RESET_END = 4;            // cycles from a port release to the end of the internal reset
+  localparam int SETTLE = 63;              // cycles after the internal reset in which no configuration is taken
   localparam int HOP_QUIET = 40;           // idle upstream cycles before a hop probe
   localparam int CREDIT_LAG = 3;           // edges from sampling chain_out_credit to the credit being held, at most
   localparam longint IDLE_LIMIT = 60000;   // clk cycles without a transfer on any port
@@ -816,6 +817,10 @@ module sus_node_tb;
     if ((quiet || (rst_n && await_config)) && (chain_in_credit || chain_out_valid || res_valid))
       fail($sformatf("chain_in_credit %0d chain_out_valid %0d res_valid %0d before the configuration arrived",
                      chain_in_credit, chain_out_valid, res_valid));
+    if (rst_n && rst_prior_low >= 7 && rst_high_edges > RESET_END && rst_high_edges <= RESET_END + SETTLE &&
+        (ch_ready || chain_in_credit || chain_out_valid || res_valid))
+      fail($sformatf("ch_ready %0d chain_in_credit %0d chain_out_valid %0d res_valid %0d %0d cycles after rst_n rose, within the %0d cycles after the reset in which no configuration is taken",
+                     ch_ready, chain_in_credit, chain_out_valid, res_valid, rst_high_edges, SETTLE));
     if (rst_n && ch_ready)
       await_config = 1'b0;
   endfunction
@@ -1866,6 +1871,55 @@ module sus_node_tb;
     final_checks("gram rate end");
   endtask
 
+  // Both resets, with ring_rst_n released 0 to 30 ns after rst_n in 0.5 ns steps. The ring's first request then lands
+  // before, within and after the last cycles of the 63 in which no configuration may be taken.
+  task automatic run_settle();
+    int first_ready;
+    int earliest;
+    int latest;
+    load_case("middle");
+    chan_gap_pct = 5;
+    up_gap_pct = 10;
+    credit_mode = 1;
+    earliest = 1000000;
+    latest = -1;
+    for (int step = 0; step <= 60; step++) begin
+      rst_assert();
+      ring_rst_n = 1'b0;
+      ring_shift = 1'b0;
+      ring_capture = 1'b0;
+      ring_update = 1'b0;
+      schedule_clear();
+      if (step == 60)
+        schedule_groups(0, 2);
+      release_slots(1);
+      rst_release(60, 1'b0);
+      #(step * 0.5);
+      ring_rst_n = 1'b1;
+      ring_cfg = RING_DEFAULTS;
+      compute_cfg = RING_DEFAULTS;
+      segment_config = '0;
+      segment_known = 1'b1;
+
+      first_ready = -1;
+      for (int i = 0; i < 400 && first_ready < 0; i++) begin
+        @(posedge clk);
+        if (ch_ready)
+          first_ready = rst_high_edges;
+      end
+      if (first_ready < 0)
+        fail($sformatf("no configuration within 400 cycles, ring_rst_n released %0.1f ns after rst_n", step * 0.5));
+      else begin
+        earliest = (first_ready < earliest) ? first_ready : earliest;
+        latest = (first_ready > latest) ? first_ready : latest;
+      end
+      @(negedge clk);
+    end
+    $display("COVER settle: ch_ready first seen %0d to %0d cycles after rst_n rose", earliest, latest);
+    finish_groups();
+    final_checks("settle end");
+  endtask
+
   // Both resets, and the bench back to its defaults, between the tests of one run
   task automatic power_cycle();
     rst_assert();
@@ -1918,6 +1972,7 @@ module sus_node_tb;
       "power_up": run_power_up();
       "shadow": run_shadow();
       "gram_rate": run_gram_rate();
+      "settle": run_settle();
       default: fail({"unknown test ", name});
     endcase
   endtask
