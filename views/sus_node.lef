@@ -17,7 +17,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.68 133.836 91.704 133.92 ;
+        RECT  91.872 133.836 91.896 133.92 ;
     END
   END ch_data[0]
   PIN ch_data[100]
@@ -33,7 +33,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.584 133.836 79.608 133.92 ;
+        RECT  79.872 133.836 79.896 133.92 ;
     END
   END ch_data[101]
   PIN ch_data[102]
@@ -41,7 +41,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.776 133.836 79.8 133.92 ;
+        RECT  79.968 133.836 79.992 133.92 ;
     END
   END ch_data[102]
   PIN ch_data[103]
@@ -49,7 +49,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.872 133.836 79.896 133.92 ;
+        RECT  80.064 133.836 80.088 133.92 ;
     END
   END ch_data[103]
   PIN ch_data[104]
@@ -57,7 +57,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.968 133.836 79.992 133.92 ;
+        RECT  80.16 133.836 80.184 133.92 ;
     END
   END ch_data[104]
   PIN ch_data[105]
@@ -65,7 +65,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.064 133.836 80.088 133.92 ;
+        RECT  79.776 133.836 79.8 133.92 ;
     END
   END ch_data[105]
   PIN ch_data[106]
@@ -73,7 +73,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.448 133.836 80.472 133.92 ;
+        RECT  80.256 133.836 80.28 133.92 ;
     END
   END ch_data[106]
   PIN ch_data[107]
@@ -81,7 +81,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.696 133.836 81.72 133.92 ;
+        RECT  81.024 133.836 81.048 133.92 ;
     END
   END ch_data[107]
   PIN ch_data[108]
@@ -89,7 +89,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.64 133.836 80.664 133.92 ;
+        RECT  80.352 133.836 80.376 133.92 ;
     END
   END ch_data[108]
   PIN ch_data[109]
@@ -97,7 +97,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.16 133.836 80.184 133.92 ;
+        RECT  80.928 133.836 80.952 133.92 ;
     END
   END ch_data[109]
   PIN ch_data[10]
@@ -105,7 +105,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.256 133.836 80.28 133.92 ;
+        RECT  80.448 133.836 80.472 133.92 ;
     END
   END ch_data[10]
   PIN ch_data[110]
@@ -113,7 +113,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.352 133.836 80.376 133.92 ;
+        RECT  81.408 133.836 81.432 133.92 ;
     END
   END ch_data[110]
   PIN ch_data[111]
@@ -121,7 +121,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.216 133.836 81.24 133.92 ;
+        RECT  80.544 133.836 80.568 133.92 ;
     END
   END ch_data[111]
   PIN ch_data[112]
@@ -129,7 +129,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.68 133.836 79.704 133.92 ;
+        RECT  80.832 133.836 80.856 133.92 ;
     END
   END ch_data[112]
   PIN ch_data[113]
@@ -137,7 +137,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.544 133.836 80.568 133.92 ;
+        RECT  81.216 133.836 81.24 133.92 ;
     END
   END ch_data[113]
   PIN ch_data[114]
@@ -145,7 +145,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.504 133.836 81.528 133.92 ;
+        RECT  80.64 133.836 80.664 133.92 ;
     END
   END ch_data[114]
   PIN ch_data[115]
@@ -161,7 +161,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.736 133.836 80.76 133.92 ;
+        RECT  81.312 133.836 81.336 133.92 ;
     END
   END ch_data[116]
   PIN ch_data[117]
@@ -169,7 +169,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.656 133.836 82.68 133.92 ;
+        RECT  81.696 133.836 81.72 133.92 ;
     END
   END ch_data[117]
   PIN ch_data[118]
@@ -177,7 +177,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.832 133.836 80.856 133.92 ;
+        RECT  81.792 133.836 81.816 133.92 ;
     END
   END ch_data[118]
   PIN ch_data[119]
@@ -185,7 +185,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.928 133.836 80.952 133.92 ;
+        RECT  81.888 133.836 81.912 133.92 ;
     END
   END ch_data[119]
   PIN ch_data[11]
@@ -193,7 +193,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.312 133.836 81.336 133.92 ;
+        RECT  81.984 133.836 82.008 133.92 ;
     END
   END ch_data[11]
   PIN ch_data[120]
@@ -209,7 +209,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.752 133.836 82.776 133.92 ;
+        RECT  80.736 133.836 80.76 133.92 ;
     END
   END ch_data[121]
   PIN ch_data[122]
@@ -217,7 +217,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.024 133.836 81.048 133.92 ;
+        RECT  81.504 133.836 81.528 133.92 ;
     END
   END ch_data[122]
   PIN ch_data[123]
@@ -225,7 +225,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.408 133.836 81.432 133.92 ;
+        RECT  82.08 133.836 82.104 133.92 ;
     END
   END ch_data[123]
   PIN ch_data[124]
@@ -233,7 +233,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.56 133.836 82.584 133.92 ;
+        RECT  82.176 133.836 82.2 133.92 ;
     END
   END ch_data[124]
   PIN ch_data[125]
@@ -241,7 +241,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.792 133.836 81.816 133.92 ;
+        RECT  82.272 133.836 82.296 133.92 ;
     END
   END ch_data[125]
   PIN ch_data[126]
@@ -249,7 +249,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.888 133.836 81.912 133.92 ;
+        RECT  82.368 133.836 82.392 133.92 ;
     END
   END ch_data[126]
   PIN ch_data[127]
@@ -257,7 +257,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.984 133.836 82.008 133.92 ;
+        RECT  82.464 133.836 82.488 133.92 ;
     END
   END ch_data[127]
   PIN ch_data[12]
@@ -265,7 +265,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.08 133.836 82.104 133.92 ;
+        RECT  82.56 133.836 82.584 133.92 ;
     END
   END ch_data[12]
   PIN ch_data[13]
@@ -273,7 +273,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.176 133.836 82.2 133.92 ;
+        RECT  82.656 133.836 82.68 133.92 ;
     END
   END ch_data[13]
   PIN ch_data[14]
@@ -281,7 +281,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.272 133.836 82.296 133.92 ;
+        RECT  82.752 133.836 82.776 133.92 ;
     END
   END ch_data[14]
   PIN ch_data[15]
@@ -289,7 +289,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.368 133.836 82.392 133.92 ;
+        RECT  82.848 133.836 82.872 133.92 ;
     END
   END ch_data[15]
   PIN ch_data[16]
@@ -297,7 +297,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.464 133.836 82.488 133.92 ;
+        RECT  82.944 133.836 82.968 133.92 ;
     END
   END ch_data[16]
   PIN ch_data[17]
@@ -305,7 +305,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.848 133.836 82.872 133.92 ;
+        RECT  83.04 133.836 83.064 133.92 ;
     END
   END ch_data[17]
   PIN ch_data[18]
@@ -313,7 +313,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.944 133.836 82.968 133.92 ;
+        RECT  83.136 133.836 83.16 133.92 ;
     END
   END ch_data[18]
   PIN ch_data[19]
@@ -321,7 +321,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.04 133.836 83.064 133.92 ;
+        RECT  83.232 133.836 83.256 133.92 ;
     END
   END ch_data[19]
   PIN ch_data[1]
@@ -329,7 +329,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.136 133.836 83.16 133.92 ;
+        RECT  83.328 133.836 83.352 133.92 ;
     END
   END ch_data[1]
   PIN ch_data[20]
@@ -337,7 +337,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.232 133.836 83.256 133.92 ;
+        RECT  83.424 133.836 83.448 133.92 ;
     END
   END ch_data[20]
   PIN ch_data[21]
@@ -345,7 +345,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.328 133.836 83.352 133.92 ;
+        RECT  83.52 133.836 83.544 133.92 ;
     END
   END ch_data[21]
   PIN ch_data[22]
@@ -353,7 +353,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.424 133.836 83.448 133.92 ;
+        RECT  83.616 133.836 83.64 133.92 ;
     END
   END ch_data[22]
   PIN ch_data[23]
@@ -361,7 +361,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.52 133.836 83.544 133.92 ;
+        RECT  83.712 133.836 83.736 133.92 ;
     END
   END ch_data[23]
   PIN ch_data[24]
@@ -369,7 +369,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.616 133.836 83.64 133.92 ;
+        RECT  83.808 133.836 83.832 133.92 ;
     END
   END ch_data[24]
   PIN ch_data[25]
@@ -377,7 +377,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.712 133.836 83.736 133.92 ;
+        RECT  83.904 133.836 83.928 133.92 ;
     END
   END ch_data[25]
   PIN ch_data[26]
@@ -385,7 +385,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.808 133.836 83.832 133.92 ;
+        RECT  84 133.836 84.024 133.92 ;
     END
   END ch_data[26]
   PIN ch_data[27]
@@ -393,7 +393,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.904 133.836 83.928 133.92 ;
+        RECT  84.096 133.836 84.12 133.92 ;
     END
   END ch_data[27]
   PIN ch_data[28]
@@ -401,7 +401,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84 133.836 84.024 133.92 ;
+        RECT  84.192 133.836 84.216 133.92 ;
     END
   END ch_data[28]
   PIN ch_data[29]
@@ -409,7 +409,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.096 133.836 84.12 133.92 ;
+        RECT  84.288 133.836 84.312 133.92 ;
     END
   END ch_data[29]
   PIN ch_data[2]
@@ -417,7 +417,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.192 133.836 84.216 133.92 ;
+        RECT  84.384 133.836 84.408 133.92 ;
     END
   END ch_data[2]
   PIN ch_data[30]
@@ -425,7 +425,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.288 133.836 84.312 133.92 ;
+        RECT  84.48 133.836 84.504 133.92 ;
     END
   END ch_data[30]
   PIN ch_data[31]
@@ -433,7 +433,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.384 133.836 84.408 133.92 ;
+        RECT  84.576 133.836 84.6 133.92 ;
     END
   END ch_data[31]
   PIN ch_data[32]
@@ -441,7 +441,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.48 133.836 84.504 133.92 ;
+        RECT  84.672 133.836 84.696 133.92 ;
     END
   END ch_data[32]
   PIN ch_data[33]
@@ -449,7 +449,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.576 133.836 84.6 133.92 ;
+        RECT  84.768 133.836 84.792 133.92 ;
     END
   END ch_data[33]
   PIN ch_data[34]
@@ -457,7 +457,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.672 133.836 84.696 133.92 ;
+        RECT  84.864 133.836 84.888 133.92 ;
     END
   END ch_data[34]
   PIN ch_data[35]
@@ -465,7 +465,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.768 133.836 84.792 133.92 ;
+        RECT  84.96 133.836 84.984 133.92 ;
     END
   END ch_data[35]
   PIN ch_data[36]
@@ -473,7 +473,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.864 133.836 84.888 133.92 ;
+        RECT  85.056 133.836 85.08 133.92 ;
     END
   END ch_data[36]
   PIN ch_data[37]
@@ -481,7 +481,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.96 133.836 84.984 133.92 ;
+        RECT  85.152 133.836 85.176 133.92 ;
     END
   END ch_data[37]
   PIN ch_data[38]
@@ -489,7 +489,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.056 133.836 85.08 133.92 ;
+        RECT  85.248 133.836 85.272 133.92 ;
     END
   END ch_data[38]
   PIN ch_data[39]
@@ -497,7 +497,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.152 133.836 85.176 133.92 ;
+        RECT  85.344 133.836 85.368 133.92 ;
     END
   END ch_data[39]
   PIN ch_data[3]
@@ -505,7 +505,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.248 133.836 85.272 133.92 ;
+        RECT  85.44 133.836 85.464 133.92 ;
     END
   END ch_data[3]
   PIN ch_data[40]
@@ -513,7 +513,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.344 133.836 85.368 133.92 ;
+        RECT  85.536 133.836 85.56 133.92 ;
     END
   END ch_data[40]
   PIN ch_data[41]
@@ -521,7 +521,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.44 133.836 85.464 133.92 ;
+        RECT  85.632 133.836 85.656 133.92 ;
     END
   END ch_data[41]
   PIN ch_data[42]
@@ -529,7 +529,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.536 133.836 85.56 133.92 ;
+        RECT  85.728 133.836 85.752 133.92 ;
     END
   END ch_data[42]
   PIN ch_data[43]
@@ -537,7 +537,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.632 133.836 85.656 133.92 ;
+        RECT  85.824 133.836 85.848 133.92 ;
     END
   END ch_data[43]
   PIN ch_data[44]
@@ -545,7 +545,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.728 133.836 85.752 133.92 ;
+        RECT  85.92 133.836 85.944 133.92 ;
     END
   END ch_data[44]
   PIN ch_data[45]
@@ -553,7 +553,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.824 133.836 85.848 133.92 ;
+        RECT  86.016 133.836 86.04 133.92 ;
     END
   END ch_data[45]
   PIN ch_data[46]
@@ -561,7 +561,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.92 133.836 85.944 133.92 ;
+        RECT  86.112 133.836 86.136 133.92 ;
     END
   END ch_data[46]
   PIN ch_data[47]
@@ -569,7 +569,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.016 133.836 86.04 133.92 ;
+        RECT  86.208 133.836 86.232 133.92 ;
     END
   END ch_data[47]
   PIN ch_data[48]
@@ -577,7 +577,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.112 133.836 86.136 133.92 ;
+        RECT  86.304 133.836 86.328 133.92 ;
     END
   END ch_data[48]
   PIN ch_data[49]
@@ -585,7 +585,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.208 133.836 86.232 133.92 ;
+        RECT  86.4 133.836 86.424 133.92 ;
     END
   END ch_data[49]
   PIN ch_data[4]
@@ -593,7 +593,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.304 133.836 86.328 133.92 ;
+        RECT  86.496 133.836 86.52 133.92 ;
     END
   END ch_data[4]
   PIN ch_data[50]
@@ -601,7 +601,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.4 133.836 86.424 133.92 ;
+        RECT  86.592 133.836 86.616 133.92 ;
     END
   END ch_data[50]
   PIN ch_data[51]
@@ -609,7 +609,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.496 133.836 86.52 133.92 ;
+        RECT  86.688 133.836 86.712 133.92 ;
     END
   END ch_data[51]
   PIN ch_data[52]
@@ -617,7 +617,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.592 133.836 86.616 133.92 ;
+        RECT  86.784 133.836 86.808 133.92 ;
     END
   END ch_data[52]
   PIN ch_data[53]
@@ -625,7 +625,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.688 133.836 86.712 133.92 ;
+        RECT  86.88 133.836 86.904 133.92 ;
     END
   END ch_data[53]
   PIN ch_data[54]
@@ -633,7 +633,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.784 133.836 86.808 133.92 ;
+        RECT  86.976 133.836 87 133.92 ;
     END
   END ch_data[54]
   PIN ch_data[55]
@@ -641,7 +641,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.88 133.836 86.904 133.92 ;
+        RECT  87.072 133.836 87.096 133.92 ;
     END
   END ch_data[55]
   PIN ch_data[56]
@@ -649,7 +649,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.976 133.836 87 133.92 ;
+        RECT  87.168 133.836 87.192 133.92 ;
     END
   END ch_data[56]
   PIN ch_data[57]
@@ -657,7 +657,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.072 133.836 87.096 133.92 ;
+        RECT  87.264 133.836 87.288 133.92 ;
     END
   END ch_data[57]
   PIN ch_data[58]
@@ -665,7 +665,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.168 133.836 87.192 133.92 ;
+        RECT  87.36 133.836 87.384 133.92 ;
     END
   END ch_data[58]
   PIN ch_data[59]
@@ -673,7 +673,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.264 133.836 87.288 133.92 ;
+        RECT  87.456 133.836 87.48 133.92 ;
     END
   END ch_data[59]
   PIN ch_data[5]
@@ -681,7 +681,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.36 133.836 87.384 133.92 ;
+        RECT  87.552 133.836 87.576 133.92 ;
     END
   END ch_data[5]
   PIN ch_data[60]
@@ -689,7 +689,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.456 133.836 87.48 133.92 ;
+        RECT  87.648 133.836 87.672 133.92 ;
     END
   END ch_data[60]
   PIN ch_data[61]
@@ -697,7 +697,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.552 133.836 87.576 133.92 ;
+        RECT  87.744 133.836 87.768 133.92 ;
     END
   END ch_data[61]
   PIN ch_data[62]
@@ -705,7 +705,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.648 133.836 87.672 133.92 ;
+        RECT  87.84 133.836 87.864 133.92 ;
     END
   END ch_data[62]
   PIN ch_data[63]
@@ -713,7 +713,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.744 133.836 87.768 133.92 ;
+        RECT  87.936 133.836 87.96 133.92 ;
     END
   END ch_data[63]
   PIN ch_data[64]
@@ -721,7 +721,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.84 133.836 87.864 133.92 ;
+        RECT  88.032 133.836 88.056 133.92 ;
     END
   END ch_data[64]
   PIN ch_data[65]
@@ -729,7 +729,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.936 133.836 87.96 133.92 ;
+        RECT  88.128 133.836 88.152 133.92 ;
     END
   END ch_data[65]
   PIN ch_data[66]
@@ -737,7 +737,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.032 133.836 88.056 133.92 ;
+        RECT  88.224 133.836 88.248 133.92 ;
     END
   END ch_data[66]
   PIN ch_data[67]
@@ -745,7 +745,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.128 133.836 88.152 133.92 ;
+        RECT  88.32 133.836 88.344 133.92 ;
     END
   END ch_data[67]
   PIN ch_data[68]
@@ -753,7 +753,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.224 133.836 88.248 133.92 ;
+        RECT  88.416 133.836 88.44 133.92 ;
     END
   END ch_data[68]
   PIN ch_data[69]
@@ -761,7 +761,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.32 133.836 88.344 133.92 ;
+        RECT  88.512 133.836 88.536 133.92 ;
     END
   END ch_data[69]
   PIN ch_data[6]
@@ -769,7 +769,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.416 133.836 88.44 133.92 ;
+        RECT  88.608 133.836 88.632 133.92 ;
     END
   END ch_data[6]
   PIN ch_data[70]
@@ -777,7 +777,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.512 133.836 88.536 133.92 ;
+        RECT  88.704 133.836 88.728 133.92 ;
     END
   END ch_data[70]
   PIN ch_data[71]
@@ -785,7 +785,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.608 133.836 88.632 133.92 ;
+        RECT  88.8 133.836 88.824 133.92 ;
     END
   END ch_data[71]
   PIN ch_data[72]
@@ -793,7 +793,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.704 133.836 88.728 133.92 ;
+        RECT  88.896 133.836 88.92 133.92 ;
     END
   END ch_data[72]
   PIN ch_data[73]
@@ -801,7 +801,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.8 133.836 88.824 133.92 ;
+        RECT  88.992 133.836 89.016 133.92 ;
     END
   END ch_data[73]
   PIN ch_data[74]
@@ -809,7 +809,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.896 133.836 88.92 133.92 ;
+        RECT  89.088 133.836 89.112 133.92 ;
     END
   END ch_data[74]
   PIN ch_data[75]
@@ -817,7 +817,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.992 133.836 89.016 133.92 ;
+        RECT  89.184 133.836 89.208 133.92 ;
     END
   END ch_data[75]
   PIN ch_data[76]
@@ -825,7 +825,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.088 133.836 89.112 133.92 ;
+        RECT  89.28 133.836 89.304 133.92 ;
     END
   END ch_data[76]
   PIN ch_data[77]
@@ -833,7 +833,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.184 133.836 89.208 133.92 ;
+        RECT  89.376 133.836 89.4 133.92 ;
     END
   END ch_data[77]
   PIN ch_data[78]
@@ -841,7 +841,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.28 133.836 89.304 133.92 ;
+        RECT  89.472 133.836 89.496 133.92 ;
     END
   END ch_data[78]
   PIN ch_data[79]
@@ -849,7 +849,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.376 133.836 89.4 133.92 ;
+        RECT  89.568 133.836 89.592 133.92 ;
     END
   END ch_data[79]
   PIN ch_data[7]
@@ -857,7 +857,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.472 133.836 89.496 133.92 ;
+        RECT  89.664 133.836 89.688 133.92 ;
     END
   END ch_data[7]
   PIN ch_data[80]
@@ -865,7 +865,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.568 133.836 89.592 133.92 ;
+        RECT  89.76 133.836 89.784 133.92 ;
     END
   END ch_data[80]
   PIN ch_data[81]
@@ -873,7 +873,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.664 133.836 89.688 133.92 ;
+        RECT  89.856 133.836 89.88 133.92 ;
     END
   END ch_data[81]
   PIN ch_data[82]
@@ -881,7 +881,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.76 133.836 89.784 133.92 ;
+        RECT  89.952 133.836 89.976 133.92 ;
     END
   END ch_data[82]
   PIN ch_data[83]
@@ -889,7 +889,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.856 133.836 89.88 133.92 ;
+        RECT  90.048 133.836 90.072 133.92 ;
     END
   END ch_data[83]
   PIN ch_data[84]
@@ -897,7 +897,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.952 133.836 89.976 133.92 ;
+        RECT  90.144 133.836 90.168 133.92 ;
     END
   END ch_data[84]
   PIN ch_data[85]
@@ -905,7 +905,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.048 133.836 90.072 133.92 ;
+        RECT  90.24 133.836 90.264 133.92 ;
     END
   END ch_data[85]
   PIN ch_data[86]
@@ -913,7 +913,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.144 133.836 90.168 133.92 ;
+        RECT  90.336 133.836 90.36 133.92 ;
     END
   END ch_data[86]
   PIN ch_data[87]
@@ -921,7 +921,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.24 133.836 90.264 133.92 ;
+        RECT  90.432 133.836 90.456 133.92 ;
     END
   END ch_data[87]
   PIN ch_data[88]
@@ -929,7 +929,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.336 133.836 90.36 133.92 ;
+        RECT  90.528 133.836 90.552 133.92 ;
     END
   END ch_data[88]
   PIN ch_data[89]
@@ -937,7 +937,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.432 133.836 90.456 133.92 ;
+        RECT  90.624 133.836 90.648 133.92 ;
     END
   END ch_data[89]
   PIN ch_data[8]
@@ -945,7 +945,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.528 133.836 90.552 133.92 ;
+        RECT  90.72 133.836 90.744 133.92 ;
     END
   END ch_data[8]
   PIN ch_data[90]
@@ -953,7 +953,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.624 133.836 90.648 133.92 ;
+        RECT  90.816 133.836 90.84 133.92 ;
     END
   END ch_data[90]
   PIN ch_data[91]
@@ -961,7 +961,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.72 133.836 90.744 133.92 ;
+        RECT  90.912 133.836 90.936 133.92 ;
     END
   END ch_data[91]
   PIN ch_data[92]
@@ -969,7 +969,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.816 133.836 90.84 133.92 ;
+        RECT  91.008 133.836 91.032 133.92 ;
     END
   END ch_data[92]
   PIN ch_data[93]
@@ -977,7 +977,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.912 133.836 90.936 133.92 ;
+        RECT  91.104 133.836 91.128 133.92 ;
     END
   END ch_data[93]
   PIN ch_data[94]
@@ -985,7 +985,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.008 133.836 91.032 133.92 ;
+        RECT  91.392 133.836 91.416 133.92 ;
     END
   END ch_data[94]
   PIN ch_data[95]
@@ -993,7 +993,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.104 133.836 91.128 133.92 ;
+        RECT  91.488 133.836 91.512 133.92 ;
     END
   END ch_data[95]
   PIN ch_data[96]
@@ -1001,7 +1001,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.2 133.836 91.224 133.92 ;
+        RECT  91.584 133.836 91.608 133.92 ;
     END
   END ch_data[96]
   PIN ch_data[97]
@@ -1009,7 +1009,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.296 133.836 91.32 133.92 ;
+        RECT  91.68 133.836 91.704 133.92 ;
     END
   END ch_data[97]
   PIN ch_data[98]
@@ -1017,7 +1017,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.392 133.836 91.416 133.92 ;
+        RECT  79.68 133.836 79.704 133.92 ;
     END
   END ch_data[98]
   PIN ch_data[99]
@@ -1025,7 +1025,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.488 133.836 91.512 133.92 ;
+        RECT  79.584 133.836 79.608 133.92 ;
     END
   END ch_data[99]
   PIN ch_data[9]
@@ -1033,7 +1033,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.584 133.836 91.608 133.92 ;
+        RECT  91.776 133.836 91.8 133.92 ;
     END
   END ch_data[9]
   PIN ch_last
@@ -1041,7 +1041,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.32 133.836 100.344 133.92 ;
+        RECT  95.424 133.836 95.448 133.92 ;
     END
   END ch_last
   PIN ch_ready
@@ -1049,7 +1049,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.608 133.836 100.632 133.92 ;
+        RECT  91.2 133.836 91.224 133.92 ;
     END
   END ch_ready
   PIN ch_valid
@@ -1057,7 +1057,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.224 133.836 100.248 133.92 ;
+        RECT  91.296 133.836 91.32 133.92 ;
     END
   END ch_valid
   PIN chain_in_credit
@@ -1961,7 +1961,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.68 0 103.704 0.084 ;
+        RECT  113.472 0 113.496 0.084 ;
     END
   END ring_capture
   PIN ring_clk
@@ -1977,7 +1977,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.368 0 106.392 0.084 ;
+        RECT  105.888 0 105.912 0.084 ;
     END
   END ring_in
   PIN ring_out
@@ -1985,7 +1985,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.824 0 109.848 0.084 ;
+        RECT  115.584 0 115.608 0.084 ;
     END
   END ring_out
   PIN ring_rst_n
@@ -1993,7 +1993,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.272 0 106.296 0.084 ;
+        RECT  99.072 0 99.096 0.084 ;
     END
   END ring_rst_n
   PIN ring_shift
@@ -2001,7 +2001,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.616 0 107.64 0.084 ;
+        RECT  113.376 0 113.4 0.084 ;
     END
   END ring_shift
   PIN ring_update
@@ -2009,7 +2009,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.04 0 107.064 0.084 ;
+        RECT  113.28 0 113.304 0.084 ;
     END
   END ring_update
   PIN rst_n
@@ -2017,7 +2017,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.176 0 106.2 0.084 ;
+        RECT  98.976 0 99 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -2049,7 +2049,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.824 0 121.848 0.084 ;
+        RECT  121.728 0 121.752 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -2057,7 +2057,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.728 0 121.752 0.084 ;
+        RECT  121.632 0 121.656 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -2065,7 +2065,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.632 0 121.656 0.084 ;
+        RECT  121.44 0 121.464 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -2073,7 +2073,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.536 0 121.56 0.084 ;
+        RECT  121.344 0 121.368 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -2129,7 +2129,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.576 0 96.6 0.084 ;
+        RECT  97.824 0 97.848 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -2137,7 +2137,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.52 0 107.544 0.084 ;
+        RECT  102.336 0 102.36 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -2145,7 +2145,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.28 0 113.304 0.084 ;
+        RECT  114.72 0 114.744 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -2153,7 +2153,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.44 0 121.464 0.084 ;
+        RECT  121.824 0 121.848 0.084 ;
     END
   END scan_in[9]
   PIN scan_mode
@@ -2161,7 +2161,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.096 0 108.12 0.084 ;
+        RECT  100.704 0 100.728 0.084 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -2177,7 +2177,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.344 0 121.368 0.084 ;
+        RECT  121.248 0 121.272 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -2185,7 +2185,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.248 0 121.272 0.084 ;
+        RECT  121.152 0 121.176 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -2193,7 +2193,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.152 0 121.176 0.084 ;
+        RECT  121.056 0 121.08 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -2201,7 +2201,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.056 0 121.08 0.084 ;
+        RECT  120.96 0 120.984 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -2209,7 +2209,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.96 0 120.984 0.084 ;
+        RECT  120.864 0 120.888 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -2217,7 +2217,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.248 0 109.272 0.084 ;
+        RECT  106.848 0 106.872 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -2257,7 +2257,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.784 0 98.808 0.084 ;
+        RECT  97.44 0 97.464 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -2265,7 +2265,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.008 0 103.032 0.084 ;
+        RECT  105.696 0 105.72 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -2273,7 +2273,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.376 0 113.4 0.084 ;
+        RECT  114.816 0 114.84 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -2281,7 +2281,7 @@ MACRO sus_node
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.864 0 120.888 0.084 ;
+        RECT  121.536 0 121.56 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
