@@ -40,15 +40,15 @@ reason = "flops are swapped to scan flops and stitched into 16 chains by the flo
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage1_q"]
-modes = ["func"]
-reason = "rst_n is asynchronous at the port and enters its two-stage synchronizer on clk"
+modes = ["func", "shift"]
+reason = "rst_n is asynchronous at the port and enters its two-stage synchronizer on clk; with scan_en free in shift, the synchronizer's D path is timed there too"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.stage1_q"]
-modes = ["func"]
-reason = "ring_rst_n is asynchronous at the port and enters its two-stage synchronizer on ring_clk"
+modes = ["func", "shift"]
+reason = "ring_rst_n is asynchronous at the port and enters its two-stage synchronizer on ring_clk; with scan_en free in shift, the synchronizer's D path is timed there too"
 
 [[crossing]]
 scheme = "synchroniser"
