@@ -6,10 +6,10 @@ in a row from west to east, with node 0 as head and node 7 as tail, and every
 node is the same hard block. The function and the port rules are in the
 specification and the interface specification.
 
-The block is **not signed off** (section "Open items"). This is release 1.0.
-Figures that depend on the layout come from the final layout (release run 1.0,
-a clean checkout of commit c0ea7d7 built with ``make signoff`` and
-``make views``) and are collected in the table of section "Layout figures", so
+The block is **not signed off** (section "Open items"). This is release 1.1.
+Figures that depend on the layout come from the final layout (release run 1.1,
+a clean checkout of commit 8226ded built with ``make eco``, then signed off and
+its views built at commit 09b3cf4, ``runs/release_1_1.rst``) and are collected in the table of section "Layout figures", so
 that a later run only has to renew that table, the pin map and the report
 excerpt.
 
@@ -352,8 +352,8 @@ other final files.
 Layout figures
 --------------
 
-Every row comes from the final layout (release run 1.0, clean checkout of
-commit c0ea7d7, ``runs/release_1_0.rst``), except where the source
+Every row comes from the final layout (release run 1.1,
+``runs/release_1_1.rst``), except where the source
 column names the constraints or another run. The reports behind the
 power, stage-slack and fanout rows are excerpted in
 ``runs/reports_excerpt.rst``.
@@ -368,46 +368,46 @@ power, stage-slack and fanout rows are excerpted in
      - 215.946 x 133.920 um, fixed since RTL freeze
      - floorplan (constraints)
    * - ``clk`` insertion delay, least to most
-     - SS 327.9 to 473.7 ps, FF 193.1 to 275.3 ps
+     - SS 318.9 to 473.7 ps, FF 189.7 to 281.1 ps
      - final layout, ``clock_tree.tcl``
    * - ``ring_clk`` insertion delay, least to most
-     - SS 149.2 to 196.9 ps, FF 86.0 to 115.5 ps
+     - SS 153.6 to 200.2 ps, FF 89.2 to 121.7 ps
      - final layout, ``clock_tree.tcl``
    * - mean ``clk`` arrival at the port registers
-     - SS 399.3 ps, TT 294.6 ps, FF 238.0 ps
+     - SS 406.1 ps, TT 299.5 ps, FF 241.9 ps
      - final layout, sign-off
    * - mean ``ring_clk`` arrival at the port registers
-     - SS 168.2 ps, TT 125.2 ps, FF 102.7 ps
+     - SS 179.9 ps, TT 135.4 ps, FF 112.5 ps
      - final layout, sign-off
    * - port registers from the mean arrival, worst
-     - 26.7 ps against 47 ps
+     - 23.1 ps against 47 ps
      - final layout, sign-off
    * - setup slack, ``func``
-     - SS +1.9 ps, TT +109.7 ps, FF +166.2 ps
+     - SS +12.6 ps, TT +119.7 ps, FF +176.4 ps
      - final layout, sign-off
    * - hold slack, both modes
-     - SS +32.0 ps, TT +21.5 ps, FF +10.2 ps
+     - SS +40.2 ps, TT +23.8 ps, FF +6.6 ps
      - final layout, sign-off
    * - static IR drop (estimate)
-     - VSS 1.06% (7.44 mV), VDD 1.25% (8.76 mV), against 3%
+     - VSS 0.95% (6.62 mV), VDD 0.90% (6.30 mV), against 3%
      - final layout, sign-off
    * - power at TT, full load (SRAMs an estimate)
-     - 49.2 mW: standard cells 19.3 mW (clock tree 5.8 mW), SRAMs 29.9 mW
+     - 49.1 mW: standard cells 19.2 mW (clock tree 6.0 mW), SRAMs 29.9 mW
      - final layout, ``make reports``
    * - power at TT, idle (SRAMs an estimate)
-     - 31.9 mW: standard cells 2.1 mW (clock tree 1.3 mW), SRAMs 29.9 mW
+     - 32.0 mW: standard cells 2.2 mW (clock tree 1.4 mW), SRAMs 29.9 mW
      - final layout, ``make reports``
    * - standard-cell power at SS, full load and idle
-     - 16.3 mW and 2.6 mW
+     - 15.5 mW and 2.2 mW (13.86% idle)
      - final layout, ``make reports``
    * - power over the whole workload run at TT (estimate)
-     - 62.6 mW
+     - 62.5 mW
      - final layout, sign-off
    * - datapath register fanout, worst
      - 32 sinks, none over 32
      - final layout, ``fanout.tcl``
    * - selection stage slack, spread
-     - 199.9 ps against 120 ps
+     - 97.9 ps against 120 ps
      - final layout, ``stage_slack.tcl``
 
 The two power totals differ in their SRAM share. The report of
@@ -436,19 +436,20 @@ Open items
 The following are not signed off on the final layout, and each stands in
 ``signoff/pending`` with its figure.
 
-- Comparison of the final netlist with the RTL: the sign-off command loses
-  register partners once the fanout copies are in the netlist (6,089 of 9,667
-  registers and 212 of 558 SRAM inputs unpaired on the final layout).
-  Equivalence with the synthesized netlist and the gate-level bench pass.
-- Stage slack of the selection pipeline: the stages spread over 199.9 ps
-  against 120 ps (stage 6 at +9.6 ps, stage 8 at +209.5 ps).
+- Comparison of the final netlist with the RTL, registers and macros: the
+  sign-off command loses register partners once the fanout copies are in the
+  netlist (6,104 of 9,665 registers and 212 of 558 SRAM inputs unpaired on the
+  final layout). Ports, outputs, clocks and resets pass, and every item passes
+  against the netlists before the copies.
+- Mutants of the sign-off's 'all' draw: 25 of 30 caught against 26. The five
+  survivors change no output (bench notes, "Mutant survivors").
 
-Setup at SS in ``func`` passes with 1.9 ps to spare (from ``res_ready`` into a
-clock-gate enable). Hold passes with 10.2 ps at FF (into an SRAM write-data
-pin). The sign-off command's closing notes report hold inside a block 4 to
-6 ps worse in flat timing at a top than alone, and the ECO stage keeps 10 ps
-of hold in the block for that reason, so the chip's flat timing should still
-find the block's hold paths met at FF.
+Setup at SS in ``func`` passes with 12.6 ps to spare. Hold passes with 6.6 ps
+at FF (into an SRAM write-data pin). The sign-off command's closing notes
+report hold inside a block 4 to 6 ps worse in flat timing at a top than alone,
+and the ECO stage aims at 10 ps of hold for that reason but found no cell to
+swap on that path, so the chip's flat timing may find it within a few ps of
+its limit at FF.
 The timing models hold the block at the port slews of ``BUFx4`` drivers
 (``views/README.rst``): a top that drives a port with a sharper edge sees the
 block's paths from it up to about 11 ps (SS) earlier than the models say.

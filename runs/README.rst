@@ -258,3 +258,13 @@ the clock tree the clocks are ideal. Area is the flow's design area: cells, taps
      - not run
      - 14,732 (1.0) and 14,764 (current), after the copies
      - rtl_check_current.rst (only the netlists with copies fail, in registers and macros)
+   * - release run 1.1, clean checkout (final layout)
+     - 8226ded (flow and ECO stage), 09b3cf4 (views and sign-off)
+     - final layout, sign-off
+     - +12.6 (sign-off)
+     - 0.00
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0 judged; routing check passes; the ECO route's own report lists 1,080
+     - design area not read; cell area 10,691 um2 (sign-off)
+     - release_1_1.rst (swap-only probe on the base layout included)
