@@ -334,6 +334,13 @@ module sus_node_tb;
     return most;
   endfunction
 
+  function automatic int largest_cap(input int slot);
+    for (int cap = 16; cap >= 1; cap--)
+      if (slot_caps[slot][cap])
+        return cap;
+    return 0;
+  endfunction
+
   function automatic int fewest_beats(input int slot);
     int group;
     group = slot_group[slot];
@@ -1072,6 +1079,11 @@ module sus_node_tb;
       // With three results or more, round 1 forms coefficients, so at least one turnaround was counted.
       if (turnaround == 0 && fewest_beats(readout_slot) >= 3)
         fail($sformatf("%s: turnaround 0 after a selection of %0d rounds", label, fewest_beats(readout_slot)));
+      // Round 1 forms coefficients only when it has a pivot and is not the last round by the cap, so a selection
+      // of at most one result or at cap 1 or 2 has no turnaround, and the figure of an earlier selection must not show.
+      if (turnaround != 0 && (nonempty_beats(readout_slot) <= 1 || largest_cap(readout_slot) <= 2))
+        fail($sformatf("%s: turnaround %0d after a selection of at most %0d results at cap %0d, which has none",
+                       label, turnaround, nonempty_beats(readout_slot), largest_cap(readout_slot)));
       // Entry (31,31) lands after the credit of entry 527 shows, less two edges, and the last result is pushed
       // before res_valid shows it.
       if (!is_head && slot_last_credit[readout_slot] >= 0 && slot_last_valid[readout_slot] >= 0 &&
